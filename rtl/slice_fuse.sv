@@ -1,0 +1,255 @@
+// Fusion of the warped reference with the hyperprior into each symbol's mean
+// and scale. Hyperprior beats wait in a four-entry queue; a beat is claimed by
+// the group issued for it, read by lane l at symbols 8*l to 8*l+7 and freed
+// after the last lane's eighth symbol. The coefficient word of a channel is
+// read once for lane 0 and passed down one register per lane.
+module slice_fuse #(
+  parameter int LANES = 2
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  test_enable,
+
+  input  logic                  hyp_valid,
+  input  logic [255:0]          hyp_data,
+  output logic                  hyp_pop,
+  output logic                  hyp_ready,
+  input  logic                  group_issue,
+
+  input  logic                  coef_write,
+  input  logic [6:0]            coef_row,
+  input  logic [63:0]           coef_data,
+  input  logic                  coef_read,
+  input  logic [6:0]            coef_channel,
+
+  input  logic [LANES-1:0]      select_valid,
+  input  logic [LANES-1:0][2:0] select_index,
+  input  logic [LANES-1:0]      warp_valid,
+  input  logic [LANES-1:0][7:0] warped,
+
+  output logic [LANES-1:0]      ctx_valid,
+  output logic [LANES-1:0][7:0] ctx_scale,
+  output logic [LANES-1:0][7:0] ctx_mean
+);
+
+  // Hyperprior queue
+
+  logic [255:0] entry_data [4];
+  logic [2:0]   write_pointer;
+  logic [2:0]   claim_pointer;
+  logic [LANES-1:0][2:0] read_pointer;
+  logic [LANES-1:0]      read_done;
+
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    logic entry_clk;
+
+    ldec_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (hyp_valid && write_pointer[1:0] == 2'(e)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [255:0] stored_data;
+
+    always_ff @(posedge entry_clk) begin
+      stored_data <= hyp_data;
+    end
+
+    assign entry_data[e] = stored_data;
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_done
+    assign read_done[l] = select_valid[l] && select_index[l] == 3'd7;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      claim_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      if (hyp_valid) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (group_issue) begin
+        claim_pointer <= claim_pointer + 3'd1;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (read_done[l]) begin
+          read_pointer[l] <= read_pointer[l] + 3'd1;
+        end
+      end
+    end
+  end
+
+  assign hyp_ready = write_pointer != claim_pointer;
+  assign hyp_pop = read_done[LANES-1];
+
+  // Symbol of each lane's token
+
+  logic [LANES-1:0][7:0] hyp_mean;
+  logic [LANES-1:0][7:0] hyp_scale;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      logic [255:0] beat;
+      logic [3:0]   symbol;
+      beat = entry_data[read_pointer[l][1:0]];
+      symbol = 4'(8 * l) + {1'b0, select_index[l]};
+      {hyp_scale[l], hyp_mean[l]} <= beat[16*symbol +: 16];
+    end
+  end
+
+  // Coefficient table
+
+  logic        table_ce;
+  logic        table_we;
+  logic [6:0]  table_address;
+  logic [63:0] table_wdata;
+  logic [63:0] table_rdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_ce <= 1'b0;
+      table_we <= 1'b0;
+    end else begin
+      table_ce <= coef_read || coef_write;
+      table_we <= coef_write && !coef_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_address <= coef_read ? coef_channel : coef_row;
+    table_wdata <= coef_data;
+  end
+
+  ldec_sram_128x64 u_coef (
+    .clk   (clk),
+    .ce    (table_ce),
+    .we    (table_we),
+    .addr  (table_address),
+    .wdata (table_wdata),
+    .rdata (table_rdata)
+  );
+
+  logic [47:0]             coef_read_word;
+  logic [LANES-1:0][47:0]  coef_word;
+  logic [LANES-1:0][47:0]  coef_early;
+
+  always_ff @(posedge clk) begin
+    coef_read_word <= table_rdata[47:0];
+    coef_word[0] <= coef_read_word;
+    for (int l = 1; l < LANES; l++) begin
+      coef_word[l] <= coef_word[l-1];
+    end
+  end
+
+  always_comb begin
+    coef_early[0] = coef_read_word;
+    for (int l = 1; l < LANES; l++) begin
+      coef_early[l] = coef_word[l-1];
+    end
+  end
+
+  // Fusion in three steps: the hyperprior products while the warped latent is
+  // still being interpolated, then the warped products, then the sums, shift
+  // and clamp. The distance term is formed as bs*(w-hm) with its sign fixed
+  // in the last step, so that no product waits for the absolute value.
+
+  for (genvar l = 0; l < LANES; l++) begin : g_fuse
+    logic signed [7:0]  am;
+    logic signed [7:0]  cm;
+    logic signed [7:0]  as;
+    logic signed [7:0]  cs;
+    logic signed [7:0]  bm;
+    logic signed [7:0]  bs;
+    logic signed [7:0]  hm;
+    logic signed [8:0]  hs;
+    logic signed [7:0]  w;
+    logic signed [17:0] mean_part;
+    logic signed [17:0] scale_part;
+    logic signed [17:0] mean_part_q;
+    logic signed [17:0] scale_part_q;
+    logic signed [7:0]  hm_q;
+    logic signed [15:0] bs_hm;
+    logic signed [15:0] bs_hm_q;
+    logic signed [16:0] bs_diff_q;
+    logic               negative_q;
+    logic               valid1;
+    logic signed [17:0] mean_sum_q;
+    logic signed [17:0] scale_part_q2;
+    logic signed [11:0] mean_shift;
+    logic signed [18:0] scale_sum;
+    logic signed [12:0] scale_shift;
+
+    logic signed [7:0]  bs_early;
+
+    assign am = coef_early[l][7:0];
+    assign cm = coef_early[l][23:16];
+    assign as = coef_early[l][31:24];
+    assign cs = coef_early[l][47:40];
+    assign bs_early = coef_early[l][39:32];
+    assign hm = hyp_mean[l];
+    assign hs = $signed({1'b0, hyp_scale[l]});
+    assign mean_part = am * hm + 18'(cm) * 18'sd64 + 18'sd32;
+    assign scale_part = as * hs + 18'(cs) * 18'sd64 + 18'sd32;
+    assign bs_hm = bs_early * hm;
+
+    always_ff @(posedge clk) begin
+      mean_part_q <= mean_part;
+      scale_part_q <= scale_part;
+      hm_q <= hm;
+      bs_hm_q <= bs_hm;
+    end
+
+    assign bm = coef_word[l][15:8];
+    assign bs = coef_word[l][39:32];
+    assign w = warped[l];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid1 <= 1'b0;
+      end else begin
+        valid1 <= warp_valid[l];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      mean_sum_q <= mean_part_q + bm * w;
+      scale_part_q2 <= scale_part_q;
+      bs_diff_q <= 17'(bs * w) - 17'(bs_hm_q);
+      negative_q <= w < hm_q;
+    end
+
+    assign mean_shift = 12'(mean_sum_q >>> 6);
+    assign scale_sum = 19'(scale_part_q2) + (negative_q ? -19'(bs_diff_q) : 19'(bs_diff_q));
+    assign scale_shift = 13'(scale_sum >>> 6);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ctx_valid[l] <= 1'b0;
+      end else begin
+        ctx_valid[l] <= valid1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (mean_shift < -12'sd128) begin
+        ctx_mean[l] <= 8'h80;
+      end else if (mean_shift > 12'sd127) begin
+        ctx_mean[l] <= 8'h7f;
+      end else begin
+        ctx_mean[l] <= mean_shift[7:0];
+      end
+      if (scale_shift < 13'sd0) begin
+        ctx_scale[l] <= 8'd0;
+      end else if (scale_shift > 13'sd255) begin
+        ctx_scale[l] <= 8'd255;
+      end else begin
+        ctx_scale[l] <= scale_shift[7:0];
+      end
+    end
+  end
+
+endmodule
