@@ -640,7 +640,7 @@ empties.
    * - ``hyp_free``
      - out
      - 1
-     - hyperprior queue entry emptied (four entries)
+     - hyperprior queue entry emptied (eight entries)
    * - ``ref_valid``, ``ref_tag``, ``ref_data``
      - in
      - 1, 9, 256

@@ -49,13 +49,15 @@ module ldec_hyp_route (
   for (genvar slice = 0; slice < 8; slice++) begin : g_credit
     assign hit[slice] = port_valid && enabled && (port_tag == 3'(slice));
 
-    ldec_credit u_credit (
+    ldec_credit #(
+      .DEPTH (8)
+    ) u_credit (
       .clk       (clk),
       .rst_n     (rst_n),
       .enable    (enabled),
-      .request   (3'd1),
-      .reserve   ({2'b00, take[slice]}),
-      .give_back (3'd0),
+      .request   (4'd1),
+      .reserve   ({3'b000, take[slice]}),
+      .give_back (4'd0),
       .free      (returned_free[slice]),
       .fits      (room[slice]),
       .ready     (s_hyp_ready[slice])

@@ -1,5 +1,5 @@
 // Fusion of the warped reference with the hyperprior into each symbol's mean
-// and scale. Hyperprior beats wait in a four-entry queue; a beat is claimed by
+// and scale. Hyperprior beats wait in an eight-entry queue; a beat is claimed by
 // the group issued for it, read by lane l at symbols 8*l to 8*l+7 and freed
 // after the last lane's eighth symbol. The coefficient word of a channel is
 // read once for lane 0 and passed down one register per lane.
@@ -34,18 +34,23 @@ module slice_fuse #(
 
   // Hyperprior queue
 
-  logic [255:0] entry_data [4];
-  logic [2:0]   write_pointer;
-  logic [2:0]   claim_pointer;
-  logic [LANES-1:0][2:0] read_pointer;
+  // Eight entries cover the credit loop through the spine, so that the
+  // hyperprior port can stream to a slice at its full rate of a beat in
+  // eight cycles while the top still reserves three entries.
+  localparam int ENTRIES = 8;
+
+  logic [255:0] entry_data [ENTRIES];
+  logic [3:0]   write_pointer;
+  logic [3:0]   claim_pointer;
+  logic [LANES-1:0][3:0] read_pointer;
   logic [LANES-1:0]      read_done;
 
-  for (genvar e = 0; e < 4; e++) begin : g_entry
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic entry_clk;
 
     ldec_clock_gate u_gate (
       .clk         (clk),
-      .enable      (hyp_valid && write_pointer[1:0] == 2'(e)),
+      .enable      (hyp_valid && write_pointer[2:0] == 3'(e)),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -70,14 +75,14 @@ module slice_fuse #(
       read_pointer <= '0;
     end else begin
       if (hyp_valid) begin
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= write_pointer + 4'd1;
       end
       if (group_issue) begin
-        claim_pointer <= claim_pointer + 3'd1;
+        claim_pointer <= claim_pointer + 4'd1;
       end
       for (int l = 0; l < LANES; l++) begin
         if (read_done[l]) begin
-          read_pointer[l] <= read_pointer[l] + 3'd1;
+          read_pointer[l] <= read_pointer[l] + 4'd1;
         end
       end
     end
@@ -95,7 +100,7 @@ module slice_fuse #(
     for (int l = 0; l < LANES; l++) begin
       logic [255:0] beat;
       logic [3:0]   symbol;
-      beat = entry_data[read_pointer[l][1:0]];
+      beat = entry_data[read_pointer[l][2:0]];
       symbol = 4'(8 * l) + {1'b0, select_index[l]};
       {hyp_scale[l], hyp_mean[l]} <= beat[16*symbol +: 16];
     end
