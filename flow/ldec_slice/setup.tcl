@@ -1,0 +1,78 @@
+# ldec_slice settings, by stage
+
+set design ldec_slice
+set root $::env(LDEC_ROOT)
+set build $::env(LDEC_BUILD)
+set platform $::env(PLATFORM_DIR)
+source $root/flow/lib/common.tcl
+
+set_thread_count $::env(LDEC_THREADS)
+
+# kit: RVT and LVT cells at one corner (SS unless named), SRAM views last
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set macro_masters {fakeram_256x64 fakeram7_64x256 fakeram7_128x64}
+set macro_lefs [lmap master $macro_masters { string cat $platform/lef/$master.lef }]
+set corner [expr {[info exists ::env(LDEC_CORNER)] ? $::env(LDEC_CORNER) : "SS"}]
+set corner_libs {}
+foreach vt {RVT LVT} {
+    foreach group {SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib} {
+        lappend corner_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+    }
+}
+foreach master $macro_masters {
+    lappend corner_libs $platform/lib/NLDM/$master.lib
+}
+
+# SLVT is not read, so that the base leaves the 800 MHz ECO its Vt
+# headroom. Flops without a scan twin and the asynchronous flop are barred.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICGx*DC*}
+
+set func_sdc $root/constraints/ldec_slice.func.sdc
+
+# floorplan
+# The outline follows from the first synthesis of the full RTL: 5,530 um2
+# of standard cells, 6,365 um2 once the 11,454 flops are scan flops, and
+# 6,750 um2 after placement repair. The clock tree and hold buffers should
+# add about 500 um2 more. With 100 um2 of taps and 9,091 um2 of macros
+# that is 16,440 um2, which fills 52.4% of a core 177.12 um square (82
+# steps of the 2.16 um macro grid), and 50.8% at placement. The runs in
+# runs/ track the figure as the RTL grows.
+set core_width 177.12
+set core_height 177.12
+set core_margin 2.16
+set target_utilization 0.52
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 2.16
+set pin_escape 5.4
+set pin_layers {M3 M5}
+
+# routing
+set min_layer M2
+set max_layer M6
+set min_clock_layer M4
+
+# placement
+set place_density 0.62
+set scan_chains 4
+set scan_strip_height 10.8
+set scan_master_map {
+    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFLQNx1_ASAP7_75t_R SDFLx1_ASAP7_75t_R
+    DFFLQNx2_ASAP7_75t_R SDFLx2_ASAP7_75t_R
+    DFFLQNx3_ASAP7_75t_R SDFLx3_ASAP7_75t_R
+    DFFLQNx1_ASAP7_75t_L SDFLx1_ASAP7_75t_L
+    DFFLQNx2_ASAP7_75t_L SDFLx2_ASAP7_75t_L
+    DFFLQNx3_ASAP7_75t_L SDFLx3_ASAP7_75t_L
+}

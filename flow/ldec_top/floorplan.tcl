@@ -1,0 +1,111 @@
+# ldec_top floorplan: slices, spine, pins and power grid
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_kit
+read_verilog $::env(TOP_NETLIST)
+link_design $design
+read_sdc $func_sdc
+apply_wire_rc
+
+# outline from the slice's abstract
+set slice_master [[ord::get_db] findMaster ldec_slice]
+set slice_width [um [$slice_master getWidth]]
+set slice_height [um [$slice_master getHeight]]
+set column_pitch [expr {floor(($slice_width + $channel_limit) / $x_step) * $x_step}]
+set channel [expr {$column_pitch - $slice_width}]
+set south_top [expr {ceil($slice_height / $row_height - 1e-6) * $row_height}]
+set spine_bottom $south_top
+set spine_top [expr {$spine_bottom + $spine_rows * $row_height}]
+set die_width [expr {ceil((($slice_columns - 1) * $column_pitch + $slice_width) / $x_step - 1e-6) * $x_step}]
+set die_height [expr {$spine_top + $south_top + $north_margin}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height] -site $site
+source $platform/openRoad/make_tracks.tcl
+
+# slices
+# Each slice is named by its column, from the west end, and its row, 0 in
+# the north. The north row is R0 and the south row MX, so every pin edge
+# faces the spine.
+foreach slice [instances_of ldec_slice] {
+    set name [$slice getName]
+    lassign [regexp -all -inline {\d+} $name] column row
+    set x [expr {$column * $column_pitch}]
+    if {$row == 0} {
+        place_macro -macro_name $name -location [list $x $spine_top] -orientation R0 -exact
+    } else {
+        place_macro -macro_name $name -location [list $x [expr {$spine_bottom - $slice_height}]] \
+            -orientation MX -exact
+    }
+    $slice setPlacementStatus FIRM
+}
+
+# channels
+# The channels between slices carry only wires and the supply.
+for {set column 1} {$column < $slice_columns} {incr column} {
+    set left [expr {$column * $column_pitch - $channel}]
+    set right [expr {$column * $column_pitch}]
+    create_blockage -region [list $left 0 $right $spine_bottom]
+    create_blockage -region [list $left $spine_top $right $die_height]
+}
+
+# taps
+# The row halo in x is over half a channel, so no row piece is left in one.
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $channel_halo -halo_width_y $pin_escape
+
+# pins
+# clk enters at the middle of the north edge, over the centre channel, and
+# the rest of the north pins sit around it. The west and east pins share
+# the spine's height on M4 and M6.
+set centre [expr {$die_width / 2}]
+set clock_x [expr {0.016 + 0.064 * round(($centre - 0.016) / 0.064)}]
+place_pin -pin_name clk -layer M7 -location [list $clock_x [expr {$die_height - 0.2}]] \
+    -pin_size {0.032 0.4} -force_to_die_boundary
+set spine_pins "[expr {$spine_bottom + $pin_escape}]-[expr {$spine_top - $pin_escape}]"
+set_io_pin_constraint -pin_names [get_ports {s_bits_* s_mv_* s_hyp_*}] -region left:$spine_pins
+set_io_pin_constraint -pin_names [get_ports m_lat_*] -region right:$spine_pins
+set_io_pin_constraint -pin_names [get_ports {s_axil_* rst_n axil_rst_n scan_* test_mode}] \
+    -region top:[expr {$centre - 60}]-[expr {$centre + 60}]
+set_io_pin_constraint -pin_names [get_ports s_ref_*] \
+    -region top:[expr {$centre - 240}]-[expr {$centre + 240}]
+place_pins -hor_layers $hor_pin_layers -ver_layers $ver_pin_layers \
+    -exclude top:[expr {$centre - 1}]-[expr {$centre + 1}]
+
+# power grid
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch \
+    -offset [expr {$spine_bottom + 4.0}]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch $m8_pitch -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 22.4 -pitch $m9_pitch -offset 8.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# pdngen's V6 and V8 arrays break the kit's cut spacing, so their pitch is set.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -macro -cells ldec_slice -name slice -voltage_domains CORE
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+pdngen
+
+# figures
+set figures {}
+foreach {name value} [list die_width_um $die_width die_height_um $die_height \
+        slice_width_um $slice_width slice_height_um $slice_height \
+        spine_bottom_um $spine_bottom spine_top_um $spine_top \
+        spine_height_um [expr {$spine_top - $spine_bottom}] channel_um $channel] {
+    dict set figures $name [format %.3f $value]
+}
+write_figures floorplan $figures
+save_stage floorplan
