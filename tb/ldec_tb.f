@@ -1,3 +1,4 @@
+tb/macros/BUFx4_ASAP7_75t_R.sv
 tb/macros/ICGx2_ASAP7_75t_R.sv
 tb/macros/fakeram7_128x64.sv
 tb/macros/fakeram7_64x256.sv
