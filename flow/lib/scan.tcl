@@ -2,7 +2,7 @@
 
 # The kit's flops and scan flops share D, CLK and QN, so each flop is
 # rebuilt in place under its own name with the scan master.
-proc swap_scan_flops {master_map} {
+proc swap_scan_flops {master_map {keep {}}} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set swapped 0
@@ -10,6 +10,7 @@ proc swap_scan_flops {master_map} {
         set old [[$inst getMaster] getName]
         if {![dict exists $master_map $old]} continue
         set name [$inst getName]
+        if {[lsearch -glob $keep $name] >= 0} continue
         set pins {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -111,7 +112,7 @@ proc drive_port {name net} {
 # Flops are ordered along a serpentine of horizontal strips, so that each
 # chain covers one compact part of the core, and no chain mixes clocks or
 # edges. Chains of one clock get equal lengths.
-proc stitch_scan_chains {chain_count strip_height} {
+proc stitch_scan_chains {chain_count strip_height {first_chain 0}} {
     set groups {}
     foreach inst [scan_flops] {
         dict lappend groups [clock_root $inst] $inst
@@ -143,7 +144,7 @@ proc stitch_scan_chains {chain_count strip_height} {
     }
 
     set enable [port_net scan_en]
-    set index 0
+    set index $first_chain
     foreach chain $chains {
         set previous [port_net "scan_in\[$index\]"]
         foreach inst $chain {
