@@ -21,7 +21,15 @@ set_keep_registers
 # shift mode forces open; gating is not inferred, since an inferred gate
 # would have its test enable tied low and stop the clock in scan shift.
 
-read_rtl -top $design $::env(SYNTH_SOURCES)
+# A hardened block that the setup lists stays an instance, timed by its
+# Liberty view where the setup reads one.
+set boxes {}
+if {[info exists synth_blackboxes]} {
+    foreach box $synth_blackboxes {
+        lappend boxes -blackbox $box
+    }
+}
+read_rtl -top $design {*}$boxes {*}$::env(SYNTH_SOURCES)
 link_design $design
 read_sdc -read_dir /opt/signoff $func_sdc
 
