@@ -8,6 +8,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS := 6
 
 include tools/tools.mk
+-include tools/sim.mk
+-include scripts/checks.mk
 
 # A stage is redone when the content of its inputs changes, not their
 # dates: its stamp is named by a hash of the inputs, of the settings and of
