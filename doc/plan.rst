@@ -299,8 +299,34 @@ Slice outline
 
 The slice's macros take 9,091 um2 (8 x 702, 2 x 1,556 and 361). Utilization
 counts standard cells, taps, buffers and macros over the core, fill and decap
-aside, and is 52%. The outline follows from the trial synthesis's cell area plus
-a margin for scan, the clock tree and repair (see the run records in runs/).
+aside, and is 52%. The trial synthesis gave 38,960 cells and 6,100 um2 of
+standard cells per slice, well above the first estimate of 26,000 cells and
+4,100 um2, because the queues that flow control and throughput need hold
+about 7,000 registers (runs/trial-synthesis-lanes.rst). With about 22% more
+area for scan, the tree, taps and repair, the slice needs
+(9,091 + 7,400) / 0.52 = 31,700 um2 of core, so the core is 177.12 um square
+(on the 2.16 um macro grid) and the die 181.44 um square. The top then is
+760.8 x 434.2 um: four slices and three 11.7 um channels across, two slices
+and the 70.2 um spine high.
+
+.. list-table:: Planned size, corrected by the trial synthesis
+   :header-rows: 1
+
+   * - Level
+     - First estimate
+     - Trial synthesis
+   * - slice, cells
+     - 26,000
+     - 38,960
+   * - top, cells (slices as blocks)
+     - 15,000
+     - 25,461
+   * - whole block, cells
+     - 223,000
+     - 337,000
+   * - macros
+     - 88
+     - 88
 
 Inside the slice the data flows from the spine edge inward and back. The eight
 banks form two facing pairs of two-high columns in the half away from the spine,
