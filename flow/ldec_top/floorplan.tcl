@@ -1,6 +1,7 @@
 # ldec_top floorplan: slices, spine, pins and power grid
 
 source [file join [file dirname [info script]] setup.tcl]
+source $root/flow/lib/scan.tcl
 
 read_kit
 read_verilog $::env(TOP_NETLIST)
@@ -69,8 +70,16 @@ set_io_pin_constraint -pin_names [get_ports {s_axil_* rst_n axil_rst_n scan_* te
     -region top:[expr {$centre - 60}]-[expr {$centre + 60}]
 set_io_pin_constraint -pin_names [get_ports s_ref_*] \
     -region top:[expr {$centre - 240}]-[expr {$centre + 240}]
+# The spine's M6 supply straps run out to the west and east edges, so no
+# pin stands within a micron of one.
+set strap_exclusions {}
+for {set y [expr {$spine_bottom + 4.0}]} {$y < $spine_top} {set y [expr {$y + $m6_pitch}]} {
+    foreach edge {left right} {
+        lappend strap_exclusions -exclude $edge:[expr {$y - 1.0}]-[expr {$y + 1.0}]
+    }
+}
 place_pins -hor_layers $hor_pin_layers -ver_layers $ver_pin_layers \
-    -exclude top:[expr {$centre - 1}]-[expr {$centre + 1}]
+    -exclude top:[expr {$centre - 1}]-[expr {$centre + 1}] {*}$strap_exclusions
 
 # power grid
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -86,7 +95,7 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch 
     -offset [expr {$spine_bottom + 4.0}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_pitch -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch $m8_pitch -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 22.4 -pitch $m9_pitch -offset 8.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 22.4 -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -98,6 +107,24 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -macro -cells ldec_slice -name slice -voltage_domains CORE
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 pdngen
+
+# scan flops
+# The flops left plain are named to the swap exactly, as it takes each
+# instance name as the pattern.
+set scan_keep_names {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $scan_keep {
+        if {[string match $pattern [$inst getName]]} {
+            lappend scan_keep_names [$inst getName]
+        }
+    }
+}
+puts "scan: kept plain [lsort $scan_keep_names]"
+swap_scan_flops $scan_master_map $scan_keep_names
+
+# The generated clock axil_clk is defined on the divider's buffer, so no
+# step may resize, move it off its net or remove it.
+set_dont_touch [get_cells $divider_buffer]
 
 # figures
 set figures {}

@@ -1,6 +1,7 @@
 # ldec_top placement at the slow corner, and the first global route
 
 source [file join [file dirname [info script]] setup.tcl]
+source $root/flow/lib/scan.tcl
 
 open_stage floorplan
 read_sdc $func_sdc
@@ -17,6 +18,33 @@ set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 # estimated with M4 and M5 rather than the platform's mean of the lower
 # layers.
 set_wire_rc -signal -layers {M4 M5}
+
+# first placement, for the chain order only
+global_placement -density $place_density -skip_io
+set chains [stitch_scan_chains $scan_chains $scan_strip_height $scan_first_chain]
+
+# Chains are numbered in the order in which their clocks are found, so
+# chain 32 is put on clk here if it came out on axil_clk.
+set core_clock [[[[ord::get_db_block] findBTerm clk] getNet] getName]
+if {[lindex [clock_root [lindex $chains 0 0]] 0] ne $core_clock} {
+    set chains [lreverse $chains]
+    foreach chain $chains index [list $scan_first_chain [expr {$scan_first_chain + 1}]] {
+        [[lindex $chain 0] findITerm SI] connect [port_net "scan_in\[$index\]"]
+        drive_port "scan_out\[$index\]" [[[lindex $chain end] findITerm QN] getNet]
+    }
+}
+
+# No chain may end on a flop of the reset and clock logic, where the
+# crossing check would see a synchronizer stage drive a port.
+foreach chain $chains index [list $scan_first_chain [expr {$scan_first_chain + 1}]] {
+    set first [lindex $chain 0]
+    set last [lindex $chain end]
+    if {[string match u_clock_reset.* [$last getName]]} {
+        error "scan: chain $index ends on [$last getName]"
+    }
+    puts "scan: chain $index, [llength $chain] flops on [lindex [clock_root $first] 0],\
+        from [$first getName] to [$last getName]"
+}
 
 # global placement, and a buffer at every port that switches
 global_placement -timing_driven -density $place_density

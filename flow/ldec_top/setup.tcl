@@ -60,15 +60,17 @@ set hor_pin_layers {M4 M6}
 set ver_pin_layers {M7}
 
 # power grid
-# Spine rows run M1 and M2 rails, tied up through M5 straps and sparse M6
-# straps. M7 crosses the slices and picks up their M6 straps, and M8 and M9
-# carry the supply from the bumps (one rail every 24 um on M9, each rail's
-# bumps 48 um apart).
-set m5_pitch 10.8
-set m6_pitch 23.4
+# Spine rows run M1 and M2 rails, tied up through M5 and M6 straps. M7
+# crosses the slices and picks up their M6 straps, and M8 and M9 carry the
+# supply from the bumps (one rail every 24 um on M9, each rail's bumps
+# 48 um apart). The M5 and M6 pitches were halved after the first static
+# drop analysis, whose worst drop lay in the spine's rails at its centre.
+set m5_pitch 5.4
+set m6_pitch 11.7
 set m7_pitch 10.8
 set m8_pitch 21.6
 set m9_pitch 48.0
+set m9_offset 8.0
 
 # routing
 set min_layer M2
@@ -77,3 +79,76 @@ set min_clock_layer M4
 
 # placement
 set place_density 0.60
+
+# scan
+# The divider, the s_axil_phase copy and the reset synchronizers' two
+# asynchronous stages stay plain flops. The top's chains follow the slices'
+# 32: chain 32 on clk and chain 33 on axil_clk.
+set scan_master_map {
+    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_keep {
+    u_clock_reset.u_clock_div.divider*
+    u_clock_reset.axil_phase*
+    u_clock_reset.u_core_sync.*
+    u_clock_reset.u_axil_sync.*
+}
+set scan_first_chain 32
+set scan_chains 2
+set scan_strip_height 10.8
+set divider_buffer u_clock_reset.u_clock_div.u_clock_buffer
+
+# clock tree
+# clk runs from the north pin down the centre channel on M7 to a buffer at
+# the top of the spine, then through an H-tree of two levels along the
+# spine's centre line to one tap at each column, in the middle of the pin
+# edges of its two slices. Each tap drives its two slices' clock pins and
+# a buffer for the top's clk flops within the column's reach, under which
+# the tree builder grows the leaves. The divider takes clk from the spine
+# buffer, ahead of the H-tree, so that the divided clock's leaves can be
+# balanced with those of clk. Clock cells are LVT, which the SLVT limit
+# does not count.
+set root_cell BUFx16f_ASAP7_75t_L
+set tree_cell BUFx12f_ASAP7_75t_L
+set tap_cell BUFx12f_ASAP7_75t_L
+set leaf_root_cell BUFx12f_ASAP7_75t_L
+set delay_cell BUFx2_ASAP7_75t_R
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_max_skew 40
+set tree_max_slew 60
+# Slice flops and the top's flops must meet within the skew budget. The
+# slice flops see the latency inside the slice that its SS view gives, so
+# whichever of them and the top's leaves come early are delayed.
+set slice_clock_pin clk
+set slice_pin_slew 40
+set balance_tolerance 15
+
+# repair after the tree
+set setup_margin 0
+set hold_margin 10
+
+# routing
+set fill_cells {}
+foreach vt {R L} {
+    foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${fill}_ASAP7_75t_$vt
+    }
+}
+
+# static IR drop
+# The chip's bumps are taken at 48 um per rail, on the M9 straps, as
+# 16 um pads at 0.63 V (SS). Activity is a flat 0.1 until the workload's
+# is read. A slice's macros draw 16.6 mW by the specification (8 x 1.5,
+# 2 x 1.8 and 1.0), and its logic, 7,421 um2 at placement, the top's
+# power density.
+set bump_pitch 48.0
+set bump_size 16
+set supply_volts 0.63
+set switching_activity 0.1
+set slice_macro_mw 16.6
+set slice_logic_area 7421.0

@@ -1,4 +1,5 @@
-# ldec_top: synthesis with the slice as a black box, floorplan, placement
+# ldec_top: synthesis with the slice as a black box, floorplan, placement,
+# clock tree, routing and the final layout
 
 ROOT ?= $(CURDIR)
 TOP_BUILD := $(ROOT)/build/ldec_top
@@ -10,6 +11,8 @@ TOP_SLICE_VIEWS := $(ROOT)/build/ldec_slice/views
 TOP_SLICE_REAL_LEF := $(wildcard $(TOP_SLICE_VIEWS)/ldec_slice.lef)
 TOP_SLICE_LEF := $(if $(TOP_SLICE_REAL_LEF),$(TOP_SLICE_REAL_LEF),$(TOP_BUILD)/slice_outline.lef)
 TOP_SLICE_LIB := $(wildcard $(TOP_SLICE_VIEWS)/ldec_slice_SS.lib)
+TOP_SLICE_FF_LIB := $(wildcard $(TOP_SLICE_VIEWS)/ldec_slice_FF.lib)
+TOP_SLICE_GDS := $(ROOT)/build/ldec_slice/final/ldec_slice.gds
 TOP_SLICE_OUTLINE_UM ?= 181.44 181.44
 
 # the top's own units and the slice's ports, which synthesis keeps as a box
@@ -28,6 +31,23 @@ TOP_floorplan_INPUTS = $(TOP_BUILD)/synth/ldec_top.v $(TOP_SETUP) $(TOP_SDC) $(T
 TOP_place_INPUTS = $(TOP_BUILD)/floorplan.odb $(TOP_SETUP) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) \
 	$(ROOT)/flow/ldec_top/place.tcl $(ROOT)/scripts/spine_tracks.py $(ROOT)/scripts/pin_density.py
 
+# From the clock tree on, the slice's views are read through copies that
+# give a view written before the slice's tree the load of its tree's root
+# at the clock pin (see scripts/slice_clock_view.py).
+TOP_CLOCK_VIEWS := $(TOP_BUILD)/slice_views
+TOP_CLOCK_LIB_SS := $(TOP_CLOCK_VIEWS)/ldec_slice_SS.lib
+TOP_CLOCK_LIB_FF := $(TOP_CLOCK_VIEWS)/ldec_slice_FF.lib
+TOP_CLOCK_ROOT_FF := 2.176
+TOP_CLOCK_VARIABLES = LDEC_THREADS=$(TOP_THREADS) SLICE_LEF=$(TOP_SLICE_LEF)
+
+TOP_views_INPUTS = $(TOP_SLICE_LIB) $(TOP_SLICE_FF_LIB) $(ROOT)/scripts/slice_clock_view.py
+TOP_cts_INPUTS = $(TOP_BUILD)/place.odb $(TOP_SETUP) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_CLOCK_LIB_SS) \
+	$(TOP_CLOCK_LIB_FF) $(ROOT)/flow/ldec_top/clock.tcl
+TOP_route_INPUTS = $(TOP_BUILD)/cts.odb $(TOP_SETUP) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_CLOCK_LIB_SS) \
+	$(ROOT)/flow/ldec_top/route.tcl $(ROOT)/scripts/spine_tracks.py
+TOP_final_INPUTS = $(TOP_BUILD)/route.odb $(TOP_SETUP) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_CLOCK_LIB_SS) \
+	$(ROOT)/flow/ldec_top/final.tcl $(ROOT)/flow/ldec_top/picture.tcl $(wildcard $(TOP_SLICE_GDS))
+
 $(TOP_BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
 	@{ echo "threads $(TOP_THREADS) slice $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) outline $(TOP_SLICE_OUTLINE_UM)"; \
@@ -39,6 +59,9 @@ FORCE:
 # a stage's hash reads the outputs of the stages before it
 $(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth/ldec_top.v $(TOP_SLICE_LEF)
 $(TOP_BUILD)/place.inputs: $(TOP_BUILD)/floorplan.odb
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/place.odb $(TOP_CLOCK_VIEWS)/views.done
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts.odb
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/route.odb
 
 # synthesis
 $(TOP_BUILD)/synth/ldec_top.v: THREADS = $(TOP_THREADS)
@@ -67,6 +90,51 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.inputs
 		LDEC_DEF=$(TOP_BUILD)/place.def LDEC_PNG=$(TOP_BUILD)/place.png \
 		$(VIEW_TOOL) -no_init -exit $(ROOT)/flow/ldec_top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
+# slice views for the clock tree
+$(TOP_CLOCK_VIEWS)/views.done: $(TOP_BUILD)/views.inputs
+	@mkdir -p $(@D)
+	python3 $(ROOT)/scripts/slice_clock_view.py --lib $(TOP_SLICE_LIB) --capacitance $(TOP_CLOCK_ROOT_FF) \
+		--out $(TOP_CLOCK_LIB_SS)
+	python3 $(ROOT)/scripts/slice_clock_view.py --lib $(TOP_SLICE_FF_LIB) --capacitance $(TOP_CLOCK_ROOT_FF) \
+		--out $(TOP_CLOCK_LIB_FF)
+	touch $@
+
+# clock tree and setup repair at SS, then hold repair at FF in a session
+# of its own
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.inputs
+	$(call layout,$(ROOT)/flow/ldec_top/clock.tcl,$(TOP_BUILD)/clock_SS.log,$(TOP_BUILD),\
+		$(TOP_CLOCK_VARIABLES) SLICE_LIB=$(TOP_CLOCK_LIB_SS) LDEC_STEP=tree)
+	$(call layout,$(ROOT)/flow/ldec_top/clock.tcl,$(TOP_BUILD)/clock_FF.log,$(TOP_BUILD),\
+		$(TOP_CLOCK_VARIABLES) SLICE_LIB=$(TOP_CLOCK_LIB_FF) LDEC_STEP=hold LDEC_CORNER=FF)
+
+# routing to M7, fill, and the spine's track usage on the final guides
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
+	$(call layout,$(ROOT)/flow/ldec_top/route.tcl,$(TOP_BUILD)/route.log,$(TOP_BUILD),\
+		$(TOP_CLOCK_VARIABLES) SLICE_LIB=$(TOP_CLOCK_LIB_SS))
+	python3 $(ROOT)/scripts/spine_tracks.py --guides $(TOP_BUILD)/route.guides \
+		--figures $(TOP_BUILD)/floorplan.figures --out $(TOP_BUILD)/route_spine_tracks.rpt
+
+# final database and DEF, IR drop, the GDS merged with the kit's cells and
+# the slice's layout, and a picture. The kit's SRAMs have no layout, so
+# their cells stay empty. The merge fails while the slice has no GDS,
+# unless TOP_GDS_ALLOW_EMPTY names it too.
+TOP_FINAL := $(TOP_BUILD)/final
+TOP_GDS_ALLOW_EMPTY ?= fakeram.*
+TOP_KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+$(TOP_FINAL)/ldec_top.def: $(TOP_BUILD)/final.inputs
+	$(call layout,$(ROOT)/flow/ldec_top/final.tcl,$(TOP_BUILD)/final.log,$(TOP_BUILD),\
+		$(TOP_CLOCK_VARIABLES) SLICE_LIB=$(TOP_CLOCK_LIB_SS))
+	sed 's|<lef-files>.*</lef-files>|<lef-files>$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef</lef-files>|' \
+		$(PLATFORM_DIR)/KLayout/asap7.lyt > $(TOP_FINAL)/ldec_top.lyt
+	env GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=ldec_top \
+		-rd in_def=$(TOP_FINAL)/ldec_top.def -rd in_files="$(TOP_KIT_GDS) $(wildcard $(TOP_SLICE_GDS))" \
+		-rd seal_file= -rd layer_map= -rd out_file=$(TOP_FINAL)/ldec_top.gds \
+		-rd tech_file=$(TOP_FINAL)/ldec_top.lyt -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/gds.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(TOP_SLICE_LEF) \
+		LDEC_DEF=$(TOP_FINAL)/ldec_top.def LDEC_PNG=$(TOP_BUILD)/final.png \
+		$(VIEW_TOOL) -no_init -exit $(ROOT)/flow/ldec_top/picture.tcl > $(TOP_BUILD)/final_picture.log 2>&1
+
 # early sign-off on the placed DEF
 $(TOP_BUILD)/early.def: $(TOP_BUILD)/place.odb
 	cp $(TOP_BUILD)/place.def $@
@@ -74,7 +142,10 @@ $(TOP_BUILD)/early.def: $(TOP_BUILD)/place.odb
 top-synth: $(TOP_BUILD)/synth/ldec_top.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/place.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_FINAL)/ldec_top.def
 top-early: $(TOP_BUILD)/early.def
 	cd $(ROOT) && signoff run signoff/ldec_top.toml --early $<
 
-.PHONY: top-synth top-floorplan top-place top-early FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-early FORCE

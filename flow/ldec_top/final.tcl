@@ -1,0 +1,77 @@
+# ldec_top final database, DEF and netlist, and static IR drop at the bumps
+
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage route
+set final $build/final
+file mkdir $final
+write_db $final/ldec_top.odb
+write_def $final/ldec_top.def
+write_verilog $final/ldec_top.v
+
+# power at SS
+# The kit gives M8 and M9 no resistance, so they take the extraction
+# rules' values, or the drop analysis stops.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.14
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.14
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set_power_activity -global -activity $switching_activity
+report_power > $build/final.power.rpt
+
+# Each slice draws its macros' power from the specification and its logic
+# at the power density of the top's own logic, since its view carries no
+# power.
+set file [open $build/final.power.rpt]
+set text [read $file]
+close $file
+if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> internal switching leakage total]} {
+    error "final: no total in the power report"
+}
+set logic_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} continue
+    set logic_area [expr {$logic_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set slice_watts [expr {$slice_macro_mw * 1e-3 + $total / $logic_area * $slice_logic_area}]
+foreach slice [instances_of ldec_slice] {
+    set_pdnsim_inst_power -inst [$slice getName] -power $slice_watts
+}
+
+# bumps
+# One bump per rail every bump_pitch um in x and y on the rail's M9
+# straps, VSS bumps half a pitch east of VDD ones. A bump is fed as a pad
+# of bump_size um over its strap.
+set die [[ord::get_db_block] getDieArea]
+set die_width [um [$die xMax]]
+set die_height [um [$die yMax]]
+foreach net {VDD VSS} first [list $m9_offset [expr {$m9_offset + $m9_pitch / 2}]] {
+    set out [open $build/final.bumps.$net w]
+    for {set x $first} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+        for {set y [expr {$bump_pitch / 2}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+            puts $out "[format %.3f [expr {$x + 0.8}]], [format %.3f $y], $bump_size, $supply_volts"
+        }
+    }
+    close $out
+}
+
+set figures [dict create top_power_mw [format %.2f [expr {$total * 1e3}]] \
+    slice_power_mw [format %.2f [expr {$slice_watts * 1e3}]]]
+foreach net {VDD VSS} {
+    with_output_to_variable text [list analyze_power_grid -net $net -vsrc $build/final.bumps.$net \
+        -voltage_file $build/final.ir.$net.csv]
+    set file [open $build/final.ir.$net.rpt w]
+    puts $file $text
+    close $file
+    if {![regexp {Worstcase IR drop:\s*([0-9.eE+-]+)\s*V} $text -> drop]} {
+        error "final: no drop for $net"
+    }
+    dict set figures ir_drop_${net}_pct [format %.3f [expr {100 * $drop / $supply_volts}]]
+}
+write_figures final $figures
+dict for {name value} $figures {
+    puts "figure final $name $value"
+}
