@@ -9,13 +9,15 @@ module ldec_clock_reset #(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               axil_rst_n,
+  input  logic               test_mode,
   output logic               axil_clk,
   output logic               axil_phase,
   output logic               axil_high,
   output logic               core_rst_n,
   output logic [COLUMNS-1:0] slice_rst_n,
   output logic               core_in_reset,
-  output logic               axil_domain_rst_n
+  output logic               axil_domain_rst_n,
+  output logic               axil_live
 );
 
   // Core reset
@@ -66,7 +68,9 @@ module ldec_clock_reset #(
     axil_seen_n <= axil_sync_n;
   end
 
-  assign divider_clear = axil_sync_n && !axil_seen_n;
+  // In test mode the divider runs free, because axil_seen_n is a scan flop
+  // and a clear taken from shifted data would disturb the axil_clk chain.
+  assign divider_clear = axil_sync_n && !axil_seen_n && !test_mode;
 
   // Divided clock and its two phase copies
   ldec_clock_div u_clock_div (
@@ -95,6 +99,23 @@ module ldec_clock_reset #(
       axil_known_n <= axil_seen_n;
     end
   end
+
+  // The core takes commands only once the AXI4-Lite logic has been out of
+  // reset for three axil_clk cycles. Until then its registers may hold
+  // anything, and a core released first would take that as a command. The
+  // chain is cleared while axil_seen_n is low, which is known from power-up
+  // and stays low until the divider clear has made axil_known_n known.
+  logic [2:0] axil_live_chain;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || !axil_seen_n) begin
+      axil_live_chain <= '0;
+    end else if (axil_high) begin
+      axil_live_chain <= {axil_live_chain[1:0], axil_known_n};
+    end
+  end
+
+  assign axil_live = axil_live_chain[2];
 
   // AXI4-Lite reset in the axil_clk domain. Taking axil_known_n into the second
   // register as well gives that register a known 0 on the first axil_clk edge

@@ -70,6 +70,7 @@ module ldec_top #(
   logic [COLUMNS-1:0] slice_rst_n;
   logic               core_in_reset;
   logic               axil_domain_rst_n;
+  logic               axil_live;
 
   ldec_clock_reset #(
     .COLUMNS (COLUMNS)
@@ -77,13 +78,15 @@ module ldec_top #(
     .clk               (clk),
     .rst_n             (rst_n),
     .axil_rst_n        (axil_rst_n),
+    .test_mode         (test_mode),
     .axil_clk          (axil_clk),
     .axil_phase        (s_axil_phase),
     .axil_high         (axil_high),
     .core_rst_n        (core_rst_n),
     .slice_rst_n       (slice_rst_n),
     .core_in_reset     (core_in_reset),
-    .axil_domain_rst_n (axil_domain_rst_n)
+    .axil_domain_rst_n (axil_domain_rst_n),
+    .axil_live         (axil_live)
   );
 
   // AXI4-Lite slave
@@ -160,6 +163,10 @@ module ldec_top #(
   logic [1:0]             cfg_word;
   logic [63:0]            cfg_data;
 
+  logic command_live;
+
+  assign command_live = command_valid && axil_live;
+
   ldec_core_regs #(
     .SLICES (SLICES)
   ) u_core_regs (
@@ -167,7 +174,7 @@ module ldec_top #(
     .rst_n                (core_rst_n),
     .axil_high            (axil_high),
     .core_in_reset        (core_in_reset),
-    .command_valid        (command_valid),
+    .command_valid        (command_live),
     .command_kind         (command_kind),
     .command_select       (command_select),
     .command_table        (command_table),

@@ -33,7 +33,7 @@ module slice_out_pack #(
   // Half beats
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [127:0] buffer [2];
+    logic [1:0][127:0] buffer;
     logic [1:0] full;
     logic fill_select;
     logic [3:0] fill_count;
@@ -58,8 +58,12 @@ module slice_out_pack #(
     end
 
     always_ff @(posedge clk) begin
-      if (accept) begin
-        buffer[fill_select][8*fill_count +: 8] <= latent;
+      for (int half = 0; half < 2; half++) begin
+        for (int position = 0; position < 16; position++) begin
+          if (accept && fill_select == 1'(half) && fill_count == 4'(position)) begin
+            buffer[half][8*position +: 8] <= latent;
+          end
+        end
       end
     end
 
