@@ -51,6 +51,11 @@ known value after power-up. The AXI4-Lite reset is released only after this
 clear, so the AXI4-Lite logic sees at least two ``axil_clk`` edges in reset with a
 known clock. At power-up both resets must be asserted.
 
+In test mode (``test_mode`` high) the divider is never cleared, so that the
+``axil_clk`` chain keeps a steady clock while data shifts through the flops
+that sequence the resets. Before a scan test, ``axil_rst_n`` must therefore
+have been released once with ``test_mode`` low.
+
 A reset of one domain alone clears only that domain:
 
 * ``rst_n`` alone clears the slices, the spine, the stream ports, the core's
