@@ -31,9 +31,16 @@ module ldec_bits_split #(
   localparam int MAX_LENGTH = 4;
 
   // Port registers
+  // The header fields have a register of their own beside the beat's for the
+  // parser, and one more copy of the lane and length for every four lanes, so
+  // that no header bit loads the spine's data or all sixteen credits.
+  localparam int GROUPS = LANE_COUNT / 4;
+
   logic         port_valid;
   logic         port_last;
   logic [255:0] port_data;
+  logic [11:0]  port_header;
+  logic [GROUPS-1:0][10:0] group_header;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -48,6 +55,10 @@ module ldec_bits_split #(
   always_ff @(posedge clk) begin
     port_last <= s_bits_tlast;
     port_data <= s_bits_tdata;
+    port_header <= s_bits_tdata[11:0];
+    for (int group = 0; group < GROUPS; group++) begin
+      group_header[group] <= s_bits_tdata[10:0];
+    end
   end
 
   // Parser state
@@ -65,14 +76,18 @@ module ldec_bits_split #(
   logic       lane_bad;
   logic       header_good;
 
-  assign header_lane = port_data[7:0];
-  assign header_length = port_data[10:8];
+  assign header_lane = port_header[7:0];
+  assign header_length = port_header[10:8];
   assign length_bad = (header_length == 3'd0) || (header_length > 3'(MAX_LENGTH));
   assign lane_bad = header_lane >= 8'(LANE_COUNT);
   assign header_good = port_valid && !resync && !in_chunk && !port_last && !length_bad;
 
   // Per-lane credits
-  logic [LANE_COUNT-1:0] lane_fits;
+  // A lane's count takes the reservation, the give-back of a faulted chunk
+  // and the slice's returned entry in one step. The counts with and without
+  // the header's reservation are formed side by side, and the reservation,
+  // which comes last, picks one. The ready is set from the count after the
+  // current beat when the lane has room for a whole chunk.
   logic [LANE_COUNT-1:0] header_for_lane;
   logic [LANE_COUNT-1:0] reserve_lane;
   logic [LANE_COUNT-1:0] give_back_lane;
@@ -83,24 +98,39 @@ module ldec_bits_split #(
   assign returned_free = returned_bs_free;
 
   for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_lane
-    assign header_for_lane[lane] = header_good && (header_lane == 8'(lane));
-    assign reserve_lane[lane] = header_for_lane[lane] && lane_fits[lane];
-    assign give_back_lane[lane] = give_back_valid && (chunk_lane == 8'(lane));
+    logic [7:0] lane_field;
+    logic [2:0] length;
+    logic [2:0] used;
+    logic [2:0] give_back;
+    logic [2:0] used_keep;
+    logic [2:0] used_take;
+    logic       fits;
+    logic       ready;
 
-    ldec_credit #(
-      .DEPTH (MAX_LENGTH),
-      .NEED  (MAX_LENGTH)
-    ) u_credit (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .enable    (s_bits_tready),
-      .request   (header_length),
-      .reserve   (reserve_lane[lane] ? header_length : 3'd0),
-      .give_back (give_back_lane[lane] ? remaining : 3'd0),
-      .free      (returned_free[lane]),
-      .fits      (lane_fits[lane]),
-      .ready     (s_bits_lane_ready[lane])
-    );
+    assign lane_field = group_header[lane / 4][7:0];
+    assign length = group_header[lane / 4][10:8];
+    assign fits = ({1'b0, used} + {1'b0, length}) <= 4'(MAX_LENGTH);
+    assign header_for_lane[lane] = header_good && (lane_field == 8'(lane));
+    assign reserve_lane[lane] = header_for_lane[lane] && fits;
+    assign give_back_lane[lane] = give_back_valid && (chunk_lane == 8'(lane));
+    assign give_back = give_back_lane[lane] ? remaining : 3'd0;
+    assign used_keep = used - give_back - 3'(returned_free[lane]);
+    assign used_take = used_keep + length;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        used <= '0;
+        ready <= 1'b0;
+      end else if (reserve_lane[lane]) begin
+        used <= used_take;
+        ready <= s_bits_tready && (used_take == 3'd0);
+      end else begin
+        used <= used_keep;
+        ready <= s_bits_tready && (used_keep == 3'd0);
+      end
+    end
+
+    assign s_bits_lane_ready[lane] = ready;
   end
 
   // Parser
@@ -112,8 +142,6 @@ module ldec_bits_split #(
   logic       lane_fault;
   logic       frame_fault;
   logic       overrun_fault;
-
-  assign last_stated = remaining == 3'd1;
 
   always_comb begin
     in_chunk_next = in_chunk;
@@ -169,12 +197,15 @@ module ldec_bits_split #(
     end
   end
 
+  // last_stated is remaining == 1, registered beside the count so that the
+  // framing check and the give-back start from a flop
   always_ff @(posedge clk) begin
     remaining <= remaining_next;
+    last_stated <= remaining_next == 3'd1;
     if (header_good) begin
       chunk_lane <= header_lane;
       chunk_keep <= |reserve_lane;
-      chunk_final <= port_data[11];
+      chunk_final <= port_header[11];
     end
   end
 

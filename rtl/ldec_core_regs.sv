@@ -104,19 +104,35 @@ module ldec_core_regs #(
   end
 
   // Counters
+  // Each counter is split into a low and a high part. A flag registered one
+  // increment ahead tells that the low part is all ones, so the high part
+  // steps in the same cycle as the low part wraps and the carry never ripples
+  // through all 32 bits. SYMBOLS steps by 32, so its bits [4:0] stay 0.
   logic [31:0] symbols;
   logic [31:0] cycles;
+  logic        symbols_low_full;
+  logic        cycles_low_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       symbols <= '0;
       cycles <= '0;
+      symbols_low_full <= 1'b0;
+      cycles_low_full <= 1'b0;
     end else begin
       if (latent_taken) begin
-        symbols <= symbols + 32'd32;
+        symbols[17:5] <= symbols[17:5] + 13'd1;
+        if (symbols_low_full) begin
+          symbols[31:18] <= symbols[31:18] + 14'd1;
+        end
+        symbols_low_full <= symbols[17:5] == 13'h1ffe;
       end
       if (|busy) begin
-        cycles <= cycles + 32'd1;
+        cycles[15:0] <= cycles[15:0] + 16'd1;
+        if (cycles_low_full) begin
+          cycles[31:16] <= cycles[31:16] + 16'd1;
+        end
+        cycles_low_full <= cycles[15:0] == 16'hfffe;
       end
     end
   end

@@ -158,9 +158,34 @@ module slice_fuse #(
   end
 
   // Fusion in three steps: the hyperprior products while the warped latent is
-  // still being interpolated, then the warped products, then the sums, shift
-  // and clamp. The distance term is formed as bs*(w-hm) with its sign fixed
-  // in the last step, so that no product waits for the absolute value.
+  // still being interpolated, then the warped products, then the final sums,
+  // shift and clamp. The warped latent is split at bit 4, so that each warped
+  // product in the second step has four rows and its high nibble's product is
+  // added in the last step. The distance term is formed as bs*(w-hm), and the
+  // last step sums both signs and picks one by w < hm after the clamp, so that
+  // no product waits for the absolute value and the sign is off the adder.
+
+  function automatic logic [7:0] clamp_mean(input logic signed [17:0] sum);
+    logic signed [11:0] shifted;
+    shifted = 12'(sum >>> 6);
+    if (shifted < -12'sd128) begin
+      return 8'h80;
+    end else if (shifted > 12'sd127) begin
+      return 8'h7f;
+    end
+    return shifted[7:0];
+  endfunction
+
+  function automatic logic [7:0] clamp_scale(input logic signed [18:0] sum);
+    logic signed [12:0] shifted;
+    shifted = 13'(sum >>> 6);
+    if (shifted < 13'sd0) begin
+      return 8'd0;
+    end else if (shifted > 13'sd255) begin
+      return 8'd255;
+    end
+    return shifted[7:0];
+  endfunction
 
   for (genvar l = 0; l < LANES; l++) begin : g_fuse
     logic signed [7:0]  am;
@@ -172,6 +197,8 @@ module slice_fuse #(
     logic signed [7:0]  hm;
     logic signed [8:0]  hs;
     logic signed [7:0]  w;
+    logic signed [4:0]  w_low;
+    logic signed [3:0]  w_high;
     logic signed [17:0] mean_part;
     logic signed [17:0] scale_part;
     logic signed [17:0] mean_part_q;
@@ -179,14 +206,16 @@ module slice_fuse #(
     logic signed [7:0]  hm_q;
     logic signed [15:0] bs_hm;
     logic signed [15:0] bs_hm_q;
-    logic signed [16:0] bs_diff_q;
     logic               negative_q;
     logic               valid1;
-    logic signed [17:0] mean_sum_q;
-    logic signed [17:0] scale_part_q2;
-    logic signed [11:0] mean_shift;
-    logic signed [18:0] scale_sum;
-    logic signed [12:0] scale_shift;
+    logic signed [17:0] mean_low_q;
+    logic signed [11:0] mean_high_q;
+    logic signed [18:0] scale_plus_q;
+    logic signed [18:0] scale_minus_q;
+    logic signed [11:0] scale_high_q;
+    logic signed [17:0] mean_sum;
+    logic signed [18:0] scale_plus;
+    logic signed [18:0] scale_minus;
 
     logic signed [7:0]  bs_early;
 
@@ -211,6 +240,8 @@ module slice_fuse #(
     assign bm = coef_word[l][15:8];
     assign bs = coef_word[l][39:32];
     assign w = warped[l];
+    assign w_low = $signed({1'b0, w[3:0]});
+    assign w_high = w[7:4];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -220,16 +251,20 @@ module slice_fuse #(
       end
     end
 
+    // Warped products
     always_ff @(posedge clk) begin
-      mean_sum_q <= mean_part_q + bm * w;
-      scale_part_q2 <= scale_part_q;
-      bs_diff_q <= 17'(bs * w) - 17'(bs_hm_q);
+      mean_low_q <= mean_part_q + bm * w_low;
+      mean_high_q <= bm * w_high;
+      scale_plus_q <= 19'(scale_part_q) + 19'(bs * w_low) - 19'(bs_hm_q);
+      scale_minus_q <= 19'(scale_part_q) - 19'(bs * w_low) + 19'(bs_hm_q);
+      scale_high_q <= bs * w_high;
       negative_q <= w < hm_q;
     end
 
-    assign mean_shift = 12'(mean_sum_q >>> 6);
-    assign scale_sum = 19'(scale_part_q2) + (negative_q ? -19'(bs_diff_q) : 19'(bs_diff_q));
-    assign scale_shift = 13'(scale_sum >>> 6);
+    // Final sums and clamps
+    assign mean_sum = mean_low_q + (18'(mean_high_q) <<< 4);
+    assign scale_plus = scale_plus_q + (19'(scale_high_q) <<< 4);
+    assign scale_minus = scale_minus_q - (19'(scale_high_q) <<< 4);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -240,20 +275,8 @@ module slice_fuse #(
     end
 
     always_ff @(posedge clk) begin
-      if (mean_shift < -12'sd128) begin
-        ctx_mean[l] <= 8'h80;
-      end else if (mean_shift > 12'sd127) begin
-        ctx_mean[l] <= 8'h7f;
-      end else begin
-        ctx_mean[l] <= mean_shift[7:0];
-      end
-      if (scale_shift < 13'sd0) begin
-        ctx_scale[l] <= 8'd0;
-      end else if (scale_shift > 13'sd255) begin
-        ctx_scale[l] <= 8'd255;
-      end else begin
-        ctx_scale[l] <= scale_shift[7:0];
-      end
+      ctx_mean[l] <= clamp_mean(mean_sum);
+      ctx_scale[l] <= negative_q ? clamp_scale(scale_minus) : clamp_scale(scale_plus);
     end
   end
 
