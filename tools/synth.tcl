@@ -33,6 +33,13 @@ read_rtl -top $design {*}$boxes {*}$::env(SYNTH_SOURCES)
 link_design $design
 read_sdc -read_dir /opt/signoff $func_sdc
 
+# A block's setup may aim synthesis inside its signed-off clocks.
+if {[info exists synth_setup_uncertainty]} {
+    dict for {clock uncertainty} $synth_setup_uncertainty {
+        set_clock_uncertainty -setup $uncertainty [get_clocks $clock]
+    }
+}
+
 synthesize -stages $out/stages
 
 write_netlist $out/$design.v

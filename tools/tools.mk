@@ -6,6 +6,9 @@ SIM_TOOL := poppy
 LEC_TOOL := eqcheck
 VIEW_TOOL := openroad
 
+# steps that take the layout tool's own commands
+LAYOUT_HOOKS := $(ROOT)/tools/layout_hooks.tcl
+
 # $(call synthesize,SETUP,OUT,SOURCES,BUILD)
 synthesize = mkdir -p $(2) && env LDEC_ROOT=$(ROOT) LDEC_BUILD=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
 	LDEC_THREADS=$(THREADS) SYNTH_SETUP=$(abspath $(1)) SYNTH_OUT=$(abspath $(2)) \
@@ -83,3 +86,9 @@ prove_layout = rm -rf $(1) && mkdir -p $(1)/in \
 		"budget_wall_s: 900" > $(1)/in/job.yaml \
 	&& cd $(1) && $(LEC_TOOL) --config in/job.yaml > lec.log 2>&1 \
 	|| { tail -5 $(1)/lec.log; exit 1; }
+
+# the tools that the flows call; CI fails at once on a missing one
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(LEC_TOOL) $(VIEW_TOOL) klayout verilator; do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
