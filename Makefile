@@ -39,23 +39,40 @@ SLICE_FLOORPLAN_INPUTS := flow/ldec_slice/floorplan.tcl
 SLICE_FLOORPLAN_HASH := $(call content_hash,$(SLICE_FLOORPLAN_INPUTS),$(SLICE_SYNTH_HASH))
 SLICE_FLOORPLAN := $(SLICE_BUILD)/layout/stamp.floorplan.$(SLICE_FLOORPLAN_HASH)
 
-SLICE_PLACE_INPUTS := flow/ldec_slice/place.tcl
+SLICE_SESSION := flow/ldec_slice/session.tcl
+SLICE_PLACE_INPUTS := flow/ldec_slice/place.tcl $(SLICE_SESSION)
 SLICE_GLOBAL_HASH := $(call content_hash,$(SLICE_PLACE_INPUTS),$(SLICE_FLOORPLAN_HASH) global)
 SLICE_GLOBAL := $(SLICE_BUILD)/layout/stamp.global.$(SLICE_GLOBAL_HASH)
 SLICE_PLACE_HASH := $(call content_hash,$(SLICE_PLACE_INPUTS),$(SLICE_GLOBAL_HASH) place)
 SLICE_PLACE := $(SLICE_BUILD)/layout/stamp.place.$(SLICE_PLACE_HASH)
 
+SLICE_CTS_INPUTS := flow/ldec_slice/clock.tcl $(SLICE_SESSION) $(LAYOUT_HOOKS)
+SLICE_CTS_HASH := $(call content_hash,$(SLICE_CTS_INPUTS),$(SLICE_PLACE_HASH))
+SLICE_CTS := $(SLICE_BUILD)/layout/stamp.cts.$(SLICE_CTS_HASH)
+
+SLICE_ROUTE_INPUTS := flow/ldec_slice/route.tcl $(SLICE_SESSION) $(LAYOUT_HOOKS)
+SLICE_ROUTE_HASH := $(call content_hash,$(SLICE_ROUTE_INPUTS),$(SLICE_CTS_HASH))
+SLICE_ROUTE := $(SLICE_BUILD)/layout/stamp.route.$(SLICE_ROUTE_HASH)
+
+SLICE_FINAL_DIR := $(SLICE_BUILD)/final
+SLICE_FINAL_INPUTS := scripts/merge_gds.py
+SLICE_FINAL_HASH := $(call content_hash,$(SLICE_FINAL_INPUTS),$(SLICE_ROUTE_HASH))
+SLICE_FINAL := $(SLICE_FINAL_DIR)/stamp.final.$(SLICE_FINAL_HASH)
+
 SLICE_VIEWS_INPUTS := flow/ldec_slice/views.tcl
-SLICE_VIEWS_HASH := $(call content_hash,$(SLICE_VIEWS_INPUTS),$(SLICE_PLACE_HASH))
+SLICE_VIEWS_HASH := $(call content_hash,$(SLICE_VIEWS_INPUTS),$(SLICE_ROUTE_HASH))
 SLICE_VIEWS := $(SLICE_BUILD)/views/stamp.views.$(SLICE_VIEWS_HASH)
 
-.PHONY: slice-synth slice-floorplan slice-global slice-place slice-views \
-	slice-check ci-slice
+.PHONY: slice-synth slice-floorplan slice-global slice-place slice-cts slice-route \
+	slice-final slice-views slice-check ci-slice
 
 slice-synth: $(SLICE_SYNTH)
 slice-floorplan: $(SLICE_FLOORPLAN)
 slice-global: $(SLICE_GLOBAL)
 slice-place: $(SLICE_PLACE)
+slice-cts: $(SLICE_CTS)
+slice-route: $(SLICE_ROUTE)
+slice-final: $(SLICE_FINAL)
 slice-views: $(SLICE_VIEWS)
 
 $(SLICE_SYNTH):
@@ -78,13 +95,36 @@ $(SLICE_PLACE): $(SLICE_GLOBAL)
 	$(call picture,$(SLICE_BUILD)/layout/place.def,$(SLICE_BUILD)/layout/place.png,$(SLICE_BUILD)/layout/picture.log)
 	$(call finish_stage,$@,$(SLICE_PLACE_INPUTS),place)
 
-# one corner a session, so that the fast view keeps its own clock-to-output
-$(SLICE_VIEWS): $(SLICE_PLACE)
+$(SLICE_CTS): $(SLICE_PLACE)
+	$(call layout,flow/ldec_slice/clock.tcl,$(SLICE_BUILD)/layout/cts.log,$(SLICE_BUILD)/layout,\
+		LDEC_LAYOUT_HOOKS=$(LAYOUT_HOOKS))
+	$(call finish_stage,$@,$(SLICE_CTS_INPUTS),cts)
+
+$(SLICE_ROUTE): $(SLICE_CTS)
+	$(call layout,flow/ldec_slice/route.tcl,$(SLICE_BUILD)/layout/route.log,$(SLICE_BUILD)/layout,\
+		LDEC_FINAL=$(SLICE_FINAL_DIR) LDEC_LAYOUT_HOOKS=$(LAYOUT_HOOKS))
+	$(call finish_stage,$@,$(SLICE_ROUTE_INPUTS),route)
+
+# GDS by merging the cells' own layouts into the routed DEF
+SLICE_CELL_GDS := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SLICE_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach master,fakeram_256x64 fakeram7_64x256 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(master).lef)
+
+$(SLICE_FINAL): $(SLICE_ROUTE)
+	klayout -zz -r scripts/merge_gds.py \
+		-rd def=$(SLICE_FINAL_DIR)/ldec_slice.def -rd out=$(SLICE_FINAL_DIR)/ldec_slice.gds \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(SLICE_GDS_LEFS)" \
+		-rd cells="$(SLICE_CELL_GDS)" -rd allow_empty='fakeram.*' \
+		> $(SLICE_FINAL_DIR)/gds.log 2>&1 || { tail -30 $(SLICE_FINAL_DIR)/gds.log; exit 1; }
+	$(call picture,$(SLICE_FINAL_DIR)/ldec_slice.def,$(SLICE_FINAL_DIR)/ldec_slice.png,$(SLICE_FINAL_DIR)/picture.log)
+	$(call finish_stage,$@,$(SLICE_FINAL_INPUTS),final)
+
+# One corner a session, so that each view keeps its own clock-to-output.
+slice_view = $(call layout,flow/ldec_slice/views.tcl,$(SLICE_BUILD)/views/views_$(1).log,$(SLICE_BUILD)/layout,LDEC_CORNER=$(1) LDEC_VIEWS=$(SLICE_BUILD)/views)
+$(SLICE_VIEWS): $(SLICE_ROUTE)
 	mkdir -p $(SLICE_BUILD)/views
-	$(call layout,flow/ldec_slice/views.tcl,$(SLICE_BUILD)/views/views_SS.log,$(SLICE_BUILD)/layout,\
-		LDEC_CORNER=SS LDEC_VIEWS=$(SLICE_BUILD)/views)
-	$(call layout,flow/ldec_slice/views.tcl,$(SLICE_BUILD)/views/views_FF.log,$(SLICE_BUILD)/layout,\
-		LDEC_CORNER=FF LDEC_VIEWS=$(SLICE_BUILD)/views)
+	$(foreach corner,SS TT FF,$(call slice_view,$(corner)) &&) true
 	$(call finish_stage,$@,$(SLICE_VIEWS_INPUTS),views)
 
 # Floorplan and scan targets on the placed design, then the logs of the
@@ -118,3 +158,4 @@ slice-lec: $(SLICE_GLOBAL)
 
 # the top level, which reads the slice's views
 -include flow/ldec_top/top.mk
+-include signoff/signoff.mk

@@ -3,7 +3,9 @@
 # clk, 770 MHz
 set period 1298.7
 create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks clk]
+# 3% of the period is 38.96 ps, which is rounded up to the whole 39 ps
+# that the limits state.
+set_clock_uncertainty -setup 39 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # on-chip variation

@@ -2,9 +2,11 @@ Runs
 ====
 
 One line per run that decided something. Slack is setup slack at the slow
-corner with OCV and uncertainty, on ideal clocks before the tree. Area is
-standard-cell area without taps and macros; utilization counts cells, taps
-and macros over the core.
+corner with OCV and uncertainty, on ideal clocks before the tree, and on
+propagated clocks and extracted wires for a routed run. Hold is at the
+slow corner, with the fast one in parentheses where it is worse. Area is
+standard-cell area without taps, macros and fill; utilization counts
+cells, taps and macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +56,33 @@ and macros over the core.
      - not routed
      - 7,421
      - 52.9%
+   * - `slice-place-4 <ldec_slice-place-4.rst>`_
+     - placement
+     - +80.6
+     - 0
+     - -6.5
+     - not run
+     - not routed
+     - 7,511
+     - 53.2%
+   * - `slice-route-1 <ldec_slice-route-1.rst>`_
+     - routed, GDS, views
+     - +88.1 (extracted)
+     - 0
+     - +14.6 (FF +6.0)
+     - 2
+     - 0
+     - 7,822
+     - 54.2%
+   * - `slice-signoff-1 <ldec_slice-signoff-1.rst>`_
+     - sign-off in parts
+     - +99.3 (sign-off)
+     - 0
+     - +17.4 (FF +4.3)
+     - n/a
+     - 0
+     - 7,822
+     - 54.2%
    * - `slice-lec-1 <ldec_slice-lec-1.rst>`_
      - equivalence
      - n/a
@@ -63,3 +92,30 @@ and macros over the core.
      - n/a
      - n/a
      - n/a
+   * - `top-route-1 <ldec_top_clock_route.rst>`_ (placed slice views)
+     - routed
+     - +207.2 (extracted)
+     - 0
+     - -14.3 (SS)
+     - 118 edges
+     - 0
+     - 5,682
+     - 81.5%
+   * - `top-route-2 <ldec_top_clock_route.rst>`_
+     - routed, GDS
+     - +134.1 (extracted)
+     - 0
+     - -9.5 (SS)
+     - 108 edges
+     - 0
+     - 5,706
+     - 81.5%
+   * - `top-route-3 <ldec_top_route_repair.rst>`_
+     - routed, repaired, GDS
+     - +187.1 (sign-off)
+     - 0
+     - +33.1 (FF +13.6)
+     - 76 edges
+     - 0
+     - 5,891
+     - 81.6%

@@ -115,17 +115,21 @@ tapcell -distance $tap_distance \
     -halo_width_y $macro_halo
 
 # power grid
-# M1 rails under the rows, M5 and M6 straps, and the supply pins on M6,
-# where the top joins the slice from M7.
+# M1 rails under the rows, doubled on M2, M5 and M6 straps, and the supply
+# pins on M6, where the top joins the slice from M7. Without the M2 rails
+# the V1 cuts of the strap vias have no M2 end-cap and break the deck's
+# corner spacing to the router's V1 cuts beside them (V1.S.3).
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]

@@ -2,22 +2,10 @@
 
 source [file dirname [info script]]/setup.tcl
 source $root/flow/lib/scan.tcl
+source [file dirname [info script]]/session.tcl
 
 # The step runs up to global placement, or on from its database.
 set step $::env(LDEC_STEP)
-
-proc read_flow_constraints {} {
-    global func_sdc min_layer max_layer min_clock_layer
-    read_sdc $func_sdc
-
-    # Scan enable and test mode stay free in the flow, so that the shift
-    # paths from flop to flop get hold repair with the functional ones; the
-    # sign-off modes hold them by case analysis.
-    unset_case_analysis [get_ports {scan_en test_mode}]
-
-    set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_layer
-    set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
-}
 
 if {$step eq "global"} {
     open_stage floorplan
@@ -38,6 +26,12 @@ if {$step eq "global"} {
 open_stage global
 read_flow_constraints
 estimate_parasitics -placement
+
+# port buffers
+# Sign-off asks for a buffer at every port that switches. The input
+# buffers also give the port registers part of the delay that their hold
+# budget needs.
+buffer_ports -inputs -outputs
 
 # Electrical repair buffers the scan enable and the wide port nets.
 repair_design

@@ -16,17 +16,22 @@ set cell_lefs [list \
 set macro_masters {fakeram_256x64 fakeram7_64x256 fakeram7_128x64}
 set macro_lefs [lmap master $macro_masters { string cat $platform/lef/$master.lef }]
 set corner [expr {[info exists ::env(LDEC_CORNER)] ? $::env(LDEC_CORNER) : "SS"}]
-set corner_libs {}
-foreach vt {RVT LVT} {
-    foreach group {SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz
-                   OA_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                   SEQ_%s_%s_nldm_220123.lib} {
-        lappend corner_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+proc corner_libraries {corner} {
+    global platform macro_masters
+    set libraries {}
+    foreach vt {RVT LVT} {
+        foreach group {SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz
+                       OA_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                       SEQ_%s_%s_nldm_220123.lib} {
+            lappend libraries $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+        }
     }
+    foreach master $macro_masters {
+        lappend libraries $platform/lib/NLDM/$master.lib
+    }
+    return $libraries
 }
-foreach master $macro_masters {
-    lappend corner_libs $platform/lib/NLDM/$master.lib
-}
+set corner_libs [corner_libraries $corner]
 
 # SLVT is not read, so that the base leaves the 800 MHz ECO its Vt
 # headroom. Flops without a scan twin and the asynchronous flop are barred.
@@ -34,14 +39,23 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* ICGx*D
 
 set func_sdc $root/constraints/ldec_slice.func.sdc
 
+# synthesis
+# Synthesis aims 50 ps inside the signed-off clock. The 800 MHz ECO may
+# only size cells and swap their Vt, and 800 MHz takes 48.7 ps of period
+# and gives back 1.5 ps of uncertainty, so the base is built to meet it in
+# logic depth. The signed-off constraints keep 39 ps (3% of 1298.7 ps).
+set synth_setup_uncertainty {clk 89}
+
 # floorplan
 # The outline follows from the first synthesis of the full RTL: 5,530 um2
 # of standard cells, 6,365 um2 once the 11,454 flops are scan flops, and
-# 6,750 um2 after placement repair. The clock tree and hold buffers should
-# add about 500 um2 more. With 100 um2 of taps and 9,091 um2 of macros
-# that is 16,440 um2, which fills 52.4% of a core 177.12 um square (82
-# steps of the 2.16 um macro grid), and 50.8% at placement. The runs in
-# runs/ track the figure as the RTL grows.
+# 6,750 um2 after placement repair, with about 500 um2 more expected for
+# the clock tree and hold. With the taps and 9,091 um2 of macros that
+# filled 52.4% of a core 177.12 um square (82 steps of the 2.16 um macro
+# grid), and the top is built on this outline. The RTL has since grown to
+# 12,678 registers, and placement now fills 53.5% and the routed block
+# 54.2%. One more grid step (179.28 um) would bring the routed block to
+# 52.9%. The runs in runs/ track the figure.
 set core_width 177.12
 set core_height 177.12
 set core_margin 2.16
@@ -57,6 +71,8 @@ set pin_layers {M3 M5}
 set min_layer M2
 set max_layer M6
 set min_clock_layer M4
+set route_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # placement
 set place_density 0.62
@@ -76,3 +92,23 @@ set scan_master_map {
     DFFLQNx2_ASAP7_75t_L SDFLx2_ASAP7_75t_L
     DFFLQNx3_ASAP7_75t_L SDFLx3_ASAP7_75t_L
 }
+
+# clock tree
+# The platform estimates every clock wire at 51 ohm/um, while the tree is
+# routed on M5 at 19, so the estimate follows M5. The buffers are LVT,
+# since RVT ones gave 280 to 300 ps of insertion against the 250 ps that
+# the slice is given. Skew is held well inside the 100 ps budget so that
+# the tree, which the 800 MHz ECO freezes, keeps its margin.
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 40
+
+# repair after the tree, at both corners
+# Setup is repaired 50 ps beyond the signed-off clock for the same reason as
+# in synthesis. Hold keeps 6 ps in hand, since hold inside a block reads 4
+# to 6 ps worse on flat timing across the levels than alone.
+set repair_corners {SS FF}
+set setup_repair_margin 50
+set hold_repair_margin 6
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

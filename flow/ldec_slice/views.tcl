@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-open_stage place
+open_stage route
 set views $::env(LDEC_VIEWS)
 file mkdir $views
 
@@ -18,8 +18,13 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $copy
+
+# propagated clocks on extracted wires
+set ::clock_tree_built 1
 read_sdc $view_sdc
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/ldec_slice_$corner.spef
+read_spef $views/ldec_slice_$corner.spef
 
 write_timing_model -library_name ldec_slice_$corner $views/ldec_slice_$corner.lib
 if {$corner eq "SS"} {
