@@ -84,3 +84,9 @@ xcheck-bad:
 	python3 scripts/xcheck.py files --out $(SIM_BUILD)/xcheck_bad --drop "$(XCHECK_DROP)"
 	$(call simulate_log,$(call simulate,$(SIM_BUILD)/xcheck_bad/files.f,ldec_xcheck_tb,$(SIM_SEED)),$(SIM_BUILD)/xcheck_bad/sim.log)
 	! python3 scripts/xcheck.py judge --log $(SIM_BUILD)/xcheck_bad/sim.log
+
+# the tools that the flows call; CI fails at once on a missing one
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(LEC_TOOL) $(VIEW_TOOL) klayout verilator; do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done

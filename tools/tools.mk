@@ -86,9 +86,3 @@ prove_layout = rm -rf $(1) && mkdir -p $(1)/in \
 		"budget_wall_s: 900" > $(1)/in/job.yaml \
 	&& cd $(1) && $(LEC_TOOL) --config in/job.yaml > lec.log 2>&1 \
 	|| { tail -5 $(1)/lec.log; exit 1; }
-
-# the tools that the flows call; CI fails at once on a missing one
-.PHONY: tools-present
-tools-present:
-	@for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(LEC_TOOL) $(VIEW_TOOL) klayout verilator; do \
-		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
