@@ -1,0 +1,124 @@
+# Measurements of the targets that sign-off does not judge: flat timing
+# across the hierarchy, insertion delay and skew, SLVT share, slice
+# utilization and channels, and the pipeline latency of a slice
+
+MEASURE := $(BUILD)/measure
+MEASURE_THREADS := 4
+MEASURE_SLICE := $(MEASURE)/ldec_slice
+MEASURE_TOP := $(MEASURE)/ldec_top
+MEASURE_SLICE_BUILD := $(BUILD)/ldec_slice
+MEASURE_TOP_BUILD := $(BUILD)/ldec_top
+
+# Layout data of each level, newest database first: a sign-off run's own
+# database with its extracted parasitics, the routed database with the
+# parasitics that the flow extracted, or an earlier stage, whose parasitics
+# the data step extracts or estimates. STAGE=DATABASE[=PARASITICS], with
+# CORNER in a name standing for SS and FF. Every sign-off run is a
+# candidate, and the data step keeps those of the level's own design.
+MEASURE_SIGNOFF_RUNS = $(patsubst %/layout/final.def,%,$(wildcard $(BUILD)/signoff/*/layout/final.def))
+MEASURE_SIGNOFF_CANDIDATES = $(foreach run,$(MEASURE_SIGNOFF_RUNS),\
+	signoff=$(run)/layout/final.def=$(run)/parasitics/CORNER.spef)
+MEASURE_SLICE_CANDIDATES = $(MEASURE_SIGNOFF_CANDIDATES) \
+	route=$(MEASURE_SLICE_BUILD)/layout/route.odb=$(MEASURE_SLICE_BUILD)/final/ldec_slice.spef \
+	cts=$(MEASURE_SLICE_BUILD)/layout/cts.odb \
+	place=$(MEASURE_SLICE_BUILD)/layout/place.odb
+MEASURE_TOP_CANDIDATES = $(MEASURE_SIGNOFF_CANDIDATES) \
+	final=$(MEASURE_TOP_BUILD)/final/ldec_top.odb \
+	route=$(MEASURE_TOP_BUILD)/route.odb \
+	cts=$(MEASURE_TOP_BUILD)/cts.odb \
+	place=$(MEASURE_TOP_BUILD)/place.odb
+
+# Wire estimates follow each level's flow: the slice prices its clock on
+# M5, the top its signals on M4 and M5 and its clock on M5 and M6.
+MEASURE_SLICE_WIRES := MEASURE_SIGNAL_LAYERS= MEASURE_CLOCK_LAYERS=M5
+MEASURE_TOP_WIRES := MEASURE_SIGNAL_LAYERS="M4 M5" MEASURE_CLOCK_LAYERS="M5 M6"
+
+# The layout tool's read_spef -path finds no instance whose name holds
+# brackets, as the slices' generate names do, so the timer runs flat
+# timing. Only FIGURE, PASS, FAIL and the lines that name the data are
+# shown; the log keeps the rest.
+MEASURE_SHOWN := ^(FIGURE|PASS|FAIL|Error|data:|clocks:|parasitics:|note:|worst|split|earliest|latest|divider)
+
+# $(call measure_timing,SCRIPT,LOG,VARIABLES)
+measure_timing = mkdir -p $(dir $(2)) && { env LDEC_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	MEASURE_SLICE=$(MEASURE_SLICE) MEASURE_TOP=$(MEASURE_TOP) MEASURE_REPORTS=$(MEASURE)/reports $(3) \
+	sta -threads $(MEASURE_THREADS) -no_init -no_splash -exit $(ROOT)/$(1) > $(2) 2>&1; status=$$?; \
+	grep -E '$(MEASURE_SHOWN)' $(2); \
+	if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(2); then echo "FAIL $(1): stopped with status $$status, see $(2)"; fi; \
+	exit $$status; }
+
+# $(call verilate,FILELIST,TOP,FOLDER); the simulator of sign-off's bench
+verilate = mkdir -p $(3) && verilator --binary --timing -Wno-fatal -j $(MEASURE_THREADS) \
+	-f $(1) --top $(2) -Mdir $(3) > $(3)/build.log 2>&1 \
+	|| { tail -20 $(3)/build.log; echo "FAIL $(2): does not build, see $(3)/build.log"; exit 1; }
+
+.PHONY: measure measure-data measure-flat measure-clock measure-slvt measure-floorplan measure-pipeline
+
+measure:
+	@status=0; \
+	for target in measure-data measure-slvt measure-floorplan measure-pipeline measure-flat measure-clock; do \
+		echo "== $$target"; \
+		$(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "measure: FAIL"; else echo "measure: PASS"; fi; \
+	exit $$status
+
+# each level's netlist and parasitics, from its newest database
+measure-data:
+	@$(call layout,scripts/level_data.tcl,$(MEASURE)/ldec_slice.data.log,$(MEASURE),\
+		MEASURE_OUT=$(MEASURE_SLICE) MEASURE_DESIGN=ldec_slice MEASURE_CANDIDATES="$(strip $(MEASURE_SLICE_CANDIDATES))" \
+		MEASURE_LEFS= $(MEASURE_SLICE_WIRES))
+	@grep -E '^(note|.* database .*parasitics)' $(MEASURE)/ldec_slice.data.log
+	@$(call layout,scripts/level_data.tcl,$(MEASURE)/ldec_top.data.log,$(MEASURE),\
+		MEASURE_OUT=$(MEASURE_TOP) MEASURE_DESIGN=ldec_top MEASURE_CANDIDATES="$(strip $(MEASURE_TOP_CANDIDATES))" \
+		MEASURE_LEFS="$(firstword $(wildcard $(MEASURE_SLICE_BUILD)/views/ldec_slice.lef) $(MEASURE_TOP_BUILD)/slice_outline.lef)" \
+		$(MEASURE_TOP_WIRES))
+	@grep -E '^(note|.* database .*parasitics)' $(MEASURE)/ldec_top.data.log
+
+$(MEASURE_SLICE)/data.tcl $(MEASURE_TOP)/data.tcl:
+	@$(MAKE) --no-print-directory measure-data
+
+MEASURE_DATA := $(MEASURE_SLICE)/data.tcl $(MEASURE_TOP)/data.tcl
+
+# setup and hold, flat, in both modes at both corners
+MEASURE_VIEWS := func_SS func_FF shift_SS shift_FF
+
+# two sessions side by side, each with its own output kept together
+measure-flat: $(MEASURE_DATA)
+	@$(MAKE) --no-print-directory -k -j2 --output-sync=target $(addprefix measure-flat-,$(MEASURE_VIEWS))
+
+measure-flat-%: $(MEASURE_DATA)
+	@$(call measure_timing,scripts/flat_timing.tcl,$(MEASURE)/flat_$*.log,\
+		MEASURE_MODE=$(word 1,$(subst _, ,$*)) MEASURE_CORNER=$(word 2,$(subst _, ,$*)))
+
+# insertion delay and skew at SS
+measure-clock: $(MEASURE_DATA)
+	@$(call measure_timing,scripts/clock_latency.tcl,$(MEASURE)/clock_latency.log,\
+		MEASURE_MODE=func MEASURE_CORNER=SS)
+
+# SLVT share of each level's newest netlist
+measure-slvt: $(MEASURE_DATA)
+	@status=0; \
+	for level in ldec_slice ldec_top; do \
+		python3 scripts/slvt_share.py --netlist $(MEASURE)/$$level/netlist.v --level $$level || status=1; \
+	done; \
+	exit $$status
+
+# slice utilization and the channels between slices, from the newest DEFs
+measure-floorplan:
+	@env PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/floorplan_figures.py \
+		--slice-def $(MEASURE_SLICE_BUILD)/final/ldec_slice.def \
+			$(foreach stage,route cts place,$(MEASURE_SLICE_BUILD)/layout/$(stage).def) \
+		--top-def $(MEASURE_TOP_BUILD)/final/ldec_top.def \
+			$(foreach stage,route cts place,$(MEASURE_TOP_BUILD)/$(stage).def) \
+		--setup flow/ldec_slice/setup.tcl \
+		--slice-lef $(MEASURE_SLICE_BUILD)/views/ldec_slice.lef $(MEASURE_TOP_BUILD)/slice_outline.lef
+
+# motion vector to lane register, in cycles, on the slice's RTL
+measure-pipeline:
+	@$(call verilate,tests/latency/latency.f,latency_tb,$(MEASURE)/latency)
+	@$(MEASURE)/latency/Vlatency_tb > $(MEASURE)/latency/run.log 2>&1; status=$$?; \
+		grep -E '^(FIGURE|PASS|FAIL|note:)|%Error|%Fatal' $(MEASURE)/latency/run.log; \
+		if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(MEASURE)/latency/run.log; then \
+			echo "FAIL latency_tb: stopped with status $$status, see $(MEASURE)/latency/run.log"; fi; \
+		exit $$status
