@@ -117,5 +117,5 @@ cells, taps and macros over the core.
      - +33.1 (FF +13.6)
      - 76 edges
      - 0
-     - 5,891
+     - 5,890
      - 81.6%

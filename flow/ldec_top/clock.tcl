@@ -18,95 +18,7 @@ proc read_flow_constraints {} {
     set_wire_rc -clock -layers {M5 M6}
 }
 
-# Arrival of the rising clock edge at a pin, midway between early and late,
-# in ps at the session's corner.
-proc clock_arrival {pin clock} {
-    with_output_to_variable text [list report_arrival -digits 3 $pin]
-    set head "($clock ^) r "
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-        error "clock: no arrival of $clock at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2}
-}
-
-# Least, mean and largest arrival over a clock's flops.
-proc flop_arrivals {clock} {
-    set times {}
-    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-        set inst [$pin instance]
-        if {[get_property $inst is_macro]} continue
-        if {[string match *u_clock_div.divider* [get_full_name $inst]]} continue
-        lappend times [clock_arrival $pin $clock]
-    }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] [llength $times]
-}
-
-proc slice_pin_arrivals {} {
-    global slice_clock_pin
-    set times {}
-    foreach slice [instances_of ldec_slice] {
-        lappend times [clock_arrival [get_pins [$slice getName]/$slice_clock_pin] clk]
-    }
-    list [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-        [tcl::mathfunc::max {*}$times]
-}
-
-# Latency inside the slice from its view's clock tree arcs, in ps: the
-# late rising edge at the clock slew that the column taps give.
-proc slice_latency {} {
-    global slice_pin_slew
-    if {![info exists ::env(SLICE_LIB)] || $::env(SLICE_LIB) eq ""} {
-        return 0.0
-    }
-    set file [open $::env(SLICE_LIB)]
-    set text [read $file]
-    close $file
-    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)} $text \
-            -> template values]} {
-        error "clock: the slice view has no clock tree arcs"
-    }
-    set values [split $values ,]
-    if {$template eq "scalar"} {
-        return [lindex $values 0]
-    }
-    set pattern {lu_table_template\(NAME\) \{\s*variable_1 : input_net_transition;\s*index_1\("([^"]+)"\)}
-    if {![regexp [string map [list NAME $template] $pattern] $text -> slews]} {
-        error "clock: no slew index for $template in the slice view"
-    }
-    set best 0
-    foreach slew [split $slews ,] index [lsearch -all [split $slews ,] *] {
-        if {abs($slew - $slice_pin_slew) < abs([lindex [split $slews ,] $best] - $slice_pin_slew)} {
-            set best $index
-        }
-    }
-    lindex $values $best
-}
-
-proc report_clock_figures {stage} {
-    global build
-    set figures {}
-    lassign [slice_pin_arrivals] least mean most
-    dict set figures slice_pin_min_ps [format %.1f $least]
-    dict set figures slice_pin_max_ps [format %.1f $most]
-    dict set figures slice_internal_ps [format %.1f [slice_latency]]
-    foreach clock {clk axil_clk} {
-        lassign [flop_arrivals $clock] least mean most count
-        dict set figures ${clock}_flops $count
-        dict set figures ${clock}_min_ps [format %.1f $least]
-        dict set figures ${clock}_mean_ps [format %.1f $mean]
-        dict set figures ${clock}_max_ps [format %.1f $most]
-        dict set figures ${clock}_spread_ps [format %.1f [expr {$most - $least}]]
-    }
-    write_figures $stage $figures
-    dict for {name value} $figures {
-        puts "figure $stage $name $value"
-    }
-    report_clock_latency -digits 1 > $build/$stage.latency.rpt
-    report_clock_skew -digits 1 >> $build/$stage.latency.rpt
-    report_clock_skew -hold -digits 1 >> $build/$stage.latency.rpt
-}
+source [file join [file dirname [info script]] arrivals.tcl]
 
 if {$step eq "hold"} {
     open_stage cts_setup
@@ -162,20 +74,29 @@ proc tree_buffer {name master x y input} {
     $inst setLocation [dbu [expr {$x - [um [[$inst getMaster] getWidth]] / 2}]] [dbu $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     return $output
 }
 
 # trunk and H-tree
+# The two roots stand 4.32 um above the spine's centre line, so that
+# their nets run along it on M6. A net is named after its driver with
+# _net added, because a net and an instance of the same name make the
+# nodes of the parasitics ambiguous.
 set port_net [[$block findBTerm clk] getNet]
 set sinks [$port_net getITerms]
-set spine_net [tree_buffer clock_spine $root_cell $die_centre [expr {$spine_high - 2.16}] $port_net]
+set root_nets {}
+set branch_nets {}
 set column_nets {}
 set flop_nets {}
-foreach branch $branches side {west east} {
-    set branch_net [tree_buffer clock_$side $tree_cell $branch $spine_centre $spine_net]
+foreach branch $branches side {west east} offset {-1.08 1.08} {
+    set root_net [tree_buffer clock_root_$side $root_cell [expr {$die_centre + $offset}] \
+        [expr {$spine_centre + 4.32}] $port_net]
+    dict set root_nets $side $root_net
+    set branch_net [tree_buffer clock_$side $tree_cell $branch $spine_centre $root_net]
+    dict set branch_nets $side $branch_net
     foreach column $columns {
         if {abs($column - $branch) > abs([lindex $columns 1] - [lindex $columns 0])} continue
         set index [lsearch -real $columns $column]
@@ -186,8 +107,14 @@ foreach branch $branches side {west east} {
     }
 }
 
+# The divider gets a root of its own under the clock pin. Hung on the
+# west root, it drew that net's route up to the divider and then west on
+# M4 at the least width, 80 ps slower than the east half.
+set divider_net [tree_buffer clock_root_divider $leaf_root_cell $die_centre \
+    [expr {$spine_high - 3.24}] $port_net]
+
 # sinks to their taps
-# Slices go to the tap of their column, the divider to the spine buffer
+# Slices go to the tap of their column, the divider to its own root
 # and every other flop to the tap of the nearest column.
 foreach iterm $sinks {
     set inst [$iterm getInst]
@@ -196,7 +123,7 @@ foreach iterm $sinks {
         set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
         $iterm connect [dict get $column_nets [lsearch -real $columns $x]]
     } elseif {[string match *u_clock_div.divider* [$inst getName]]} {
-        $iterm connect $spine_net
+        $iterm connect $divider_net
     } else {
         lassign [$inst getLocation] x y
         set nearest 0
@@ -210,6 +137,12 @@ foreach iterm $sinks {
 }
 global_connect
 detailed_placement
+
+# wide wires for the trunk and the H-tree
+create_ndr -name clock_trunk -width $trunk_rule_width -spacing $trunk_rule_spacing
+foreach net [concat $port_net [dict values $root_nets] [dict values $branch_nets] [dict values $column_nets]] {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
 
 # leaves
 set divided_net [[[$block findInst $divider_buffer] findITerm Y] getNet]
@@ -229,7 +162,7 @@ report_clock_figures clock_built
 proc column_of {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
-        if {[regexp {^clock_flops_(\d+)$} [$net getName] -> index]} {
+        if {[regexp {^clock_flops_(\d+)_net$} [$net getName] -> index]} {
             return $index
         }
         set driver [$net getFirstOutput]
@@ -286,7 +219,7 @@ proc delay_group {group count} {
     foreach pin $pins {
         for {set i 0} {$i < $count} {incr i} {
             set_dont_touch [insert_buffer -buffer_cell $delay_cell -load_pins $pin \
-                -buffer_name clock_delay_$group -net_name clock_delay_$group]
+                -buffer_name clock_delay_$group -net_name clock_delay_${group}_net]
         }
     }
 }
@@ -322,7 +255,7 @@ for {set round 0} {$round < 6} {incr round} {
     set means $after
 }
 puts "clock: $inserted delay buffers"
-set_dont_touch [get_cells {clock_spine clock_west clock_east clock_column_* clock_flops_*}]
+set_dont_touch [get_cells {clock_root_* clock_west clock_east clock_column_* clock_flops_*}]
 detailed_placement
 
 # repair at SS
@@ -333,7 +266,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_figures clock_SS
 
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement

@@ -2,7 +2,17 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage route
+open_stage repair
+
+# A net named like an instance makes the nodes of the parasitics
+# ambiguous, and the timer then leaves the net without its wire.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        error "final: net [$net getName] has the name of an instance"
+    }
+}
+
 set final $build/final
 file mkdir $final
 write_db $final/ldec_top.odb
@@ -42,21 +52,42 @@ foreach slice [instances_of ldec_slice] {
 }
 
 # bumps
-# One bump per rail every bump_pitch um in x and y on the rail's M9
-# straps, VSS bumps half a pitch east of VDD ones. A bump is fed as a pad
-# of bump_size um over its strap.
-set die [[ord::get_db_block] getDieArea]
-set die_width [um [$die xMax]]
-set die_height [um [$die yMax]]
-foreach net {VDD VSS} first [list $m9_offset [expr {$m9_offset + $m9_pitch / 2}]] {
+# One bump per rail every bump_pitch um along each of the rail's own M9
+# straps, which are found in the grid rather than from the pitch, since
+# pdngen lays the ground strap first. A bump is fed as a pad of bump_size
+# um over its strap, and sign-off gets it as five points along the strap.
+set die_height [um [[[ord::get_db_block] getDieArea] yMax]]
+set sources {}
+foreach net {VDD VSS} {
+    set straps {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend straps [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+            }
+        }
+    }
+    if {![llength $straps]} {
+        error "final: no M9 strap on $net"
+    }
     set out [open $build/final.bumps.$net w]
-    for {set x $first} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+    set bumps {}
+    foreach x [lsort -real -unique $straps] {
         for {set y [expr {$bump_pitch / 2}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-            puts $out "[format %.3f [expr {$x + 0.8}]], [format %.3f $y], $bump_size, $supply_volts"
+            puts $out "[format %.3f $x], [format %.3f $y], $bump_size, $supply_volts"
+            set points {}
+            foreach step {-2 -1 0 1 2} {
+                lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $step * $bump_size / 4.0}]]
+            }
+            lappend bumps [join $points {, }]
         }
     }
     close $out
+    lappend sources "sources.$net = \[\n    [join $bumps ",\n    "],\n\]"
 }
+set out [open $build/final.power_sources.toml w]
+puts $out [join $sources \n]
+close $out
 
 set figures [dict create top_power_mw [format %.2f [expr {$total * 1e3}]] \
     slice_power_mw [format %.2f [expr {$slice_watts * 1e3}]]]

@@ -95,7 +95,8 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch 
     -offset [expr {$spine_bottom + 4.0}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_pitch -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch $m8_pitch -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 22.4 -pitch $m9_pitch -offset $m9_offset
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+    -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -70,6 +70,10 @@ set m6_pitch 11.7
 set m7_pitch 10.8
 set m8_pitch 21.6
 set m9_pitch 48.0
+# A bump feeds its strap at a few points, and M9 has 0.4 ohm a square, so
+# the current crowds there: with 1.6 um straps the slices dropped 1.9% at
+# sign-off. The straps are four times as wide.
+set m9_width 6.4
 set m9_offset 8.0
 
 # routing
@@ -104,16 +108,16 @@ set scan_strip_height 10.8
 set divider_buffer u_clock_reset.u_clock_div.u_clock_buffer
 
 # clock tree
-# clk runs from the north pin down the centre channel on M7 to a buffer at
-# the top of the spine, then through an H-tree of two levels along the
-# spine's centre line to one tap at each column, in the middle of the pin
-# edges of its two slices. Each tap drives its two slices' clock pins and
-# a buffer for the top's clk flops within the column's reach, under which
-# the tree builder grows the leaves. The divider takes clk from the spine
-# buffer, ahead of the H-tree, so that the divided clock's leaves can be
-# balanced with those of clk. Clock cells are LVT, which the SLVT limit
-# does not count.
-set root_cell BUFx16f_ASAP7_75t_L
+# clk runs from the north pin down the centre channel on M7 to three
+# roots in the spine: one for each half of an H-tree of two levels along
+# the spine's centre line, and one for the divider. The H-tree ends in
+# one tap at each column, in the middle of the pin edges of its two
+# slices. Each tap drives its two slices' clock pins and a buffer for the
+# top's clk flops within the column's reach, under which the tree builder
+# grows the leaves. The divider's own root lets the divided clock's leaves
+# be balanced with those of clk and keeps the west root to one load.
+# Clock cells are LVT, which the SLVT limit does not count.
+set root_cell BUFx12f_ASAP7_75t_L
 set tree_cell BUFx12f_ASAP7_75t_L
 set tap_cell BUFx12f_ASAP7_75t_L
 set leaf_root_cell BUFx12f_ASAP7_75t_L
@@ -121,6 +125,14 @@ set delay_cell BUFx2_ASAP7_75t_R
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_max_skew 40
 set tree_max_slew 60
+# The trunk and the H-tree run hundreds of microns at about 12 ohm/um on
+# M6 and M7 at the least width, which took about 100 ps of wire delay and
+# slew at SS. On those layers their nets get the second width of the width
+# table and twice the spacing. M4 and M5 keep the least width, because a
+# wider wire there can't reach the slices' clock pins between their
+# neighbours.
+set trunk_rule_width {M6 0.16 M7 0.16}
+set trunk_rule_spacing {M6 0.064 M7 0.064}
 # Slice flops and the top's flops must meet within the skew budget. The
 # slice flops see the latency inside the slice that its SS view gives, so
 # whichever of them and the top's leaves come early are delayed.
@@ -129,8 +141,17 @@ set slice_pin_slew 40
 set balance_tolerance 15
 
 # repair after the tree
+# The slew margin covers the long port nets, whose routed wires came out
+# at least 17% slower than their estimate.
 set setup_margin 0
-set hold_margin 10
+set hold_margin 20
+set slew_margin 20
+set cap_margin 10
+
+# repair after routing
+# Hold is repaired again on the extracted wires, one corner a session, and
+# only the new and resized cells move.
+set routed_hold_margin 10
 
 # routing
 set fill_cells {}

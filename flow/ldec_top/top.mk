@@ -45,7 +45,9 @@ TOP_cts_INPUTS = $(TOP_BUILD)/place.odb $(TOP_SETUP) $(TOP_SDC) $(TOP_SLICE_LEF)
 	$(TOP_CLOCK_LIB_FF) $(ROOT)/flow/ldec_top/clock.tcl
 TOP_route_INPUTS = $(TOP_BUILD)/cts.odb $(TOP_SETUP) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_CLOCK_LIB_SS) \
 	$(ROOT)/flow/ldec_top/route.tcl $(ROOT)/scripts/spine_tracks.py
-TOP_final_INPUTS = $(TOP_BUILD)/route.odb $(TOP_SETUP) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_CLOCK_LIB_SS) \
+TOP_repair_INPUTS = $(TOP_BUILD)/route.odb $(TOP_SETUP) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_CLOCK_LIB_SS) \
+	$(TOP_CLOCK_LIB_FF) $(ROOT)/flow/ldec_top/repair.tcl
+TOP_final_INPUTS = $(TOP_BUILD)/repair.odb $(TOP_SETUP) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_CLOCK_LIB_SS) \
 	$(ROOT)/flow/ldec_top/final.tcl $(ROOT)/flow/ldec_top/picture.tcl $(wildcard $(TOP_SLICE_GDS))
 
 $(TOP_BUILD)/%.inputs: FORCE
@@ -61,7 +63,8 @@ $(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth/ldec_top.v $(TOP_SLICE_LEF)
 $(TOP_BUILD)/place.inputs: $(TOP_BUILD)/floorplan.odb
 $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/place.odb $(TOP_CLOCK_VIEWS)/views.done
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts.odb
-$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/route.odb
+$(TOP_BUILD)/repair.inputs: $(TOP_BUILD)/route.odb
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/repair.odb
 
 # synthesis
 $(TOP_BUILD)/synth/ldec_top.v: THREADS = $(TOP_THREADS)
@@ -114,6 +117,15 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.inputs
 	python3 $(ROOT)/scripts/spine_tracks.py --guides $(TOP_BUILD)/route.guides \
 		--figures $(TOP_BUILD)/floorplan.figures --out $(TOP_BUILD)/route_spine_tracks.rpt
 
+# hold, slew and capacitance repaired on the routed layout at FF, then at
+# SS in a session of its own, each followed by a route of the changed nets
+$(TOP_BUILD)/repair.odb: $(TOP_BUILD)/repair.inputs
+	$(call layout,$(ROOT)/flow/ldec_top/repair.tcl,$(TOP_BUILD)/repair_FF.log,$(TOP_BUILD),\
+		$(TOP_CLOCK_VARIABLES) SLICE_LIB=$(TOP_CLOCK_LIB_FF) LDEC_CORNER=FF LDEC_INPUT_STAGE=route \
+		LDEC_OUTPUT_STAGE=repair_FF)
+	$(call layout,$(ROOT)/flow/ldec_top/repair.tcl,$(TOP_BUILD)/repair_SS.log,$(TOP_BUILD),\
+		$(TOP_CLOCK_VARIABLES) SLICE_LIB=$(TOP_CLOCK_LIB_SS) LDEC_INPUT_STAGE=repair_FF LDEC_OUTPUT_STAGE=repair)
+
 # final database and DEF, IR drop, the GDS merged with the kit's cells and
 # the slice's layout, and a picture. The kit's SRAMs have no layout, so
 # their cells stay empty. The merge fails while the slice has no GDS,
@@ -144,8 +156,9 @@ top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place: $(TOP_BUILD)/place.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
+top-repair: $(TOP_BUILD)/repair.odb
 top-final: $(TOP_FINAL)/ldec_top.def
 top-early: $(TOP_BUILD)/early.def
 	cd $(ROOT) && signoff run signoff/ldec_top.toml --early $<
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-early FORCE
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-repair top-final top-early FORCE
