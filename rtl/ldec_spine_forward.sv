@@ -104,9 +104,15 @@ module ldec_spine_forward #(
         end
       end
     end else begin : g_from_column
+      // The source column is a constant of the stage. Called inside the
+      // always_ff, the function was evaluated at run time in the simulator's
+      // coverage build, and the register then took the new value of its
+      // source column.
+      localparam int SOURCE = source(column);
+
       always_ff @(posedge clk) begin
         if (|arriving) begin
-          held <= column_data[source(column)];
+          held <= column_data[SOURCE];
         end
       end
     end

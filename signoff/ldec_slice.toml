@@ -40,3 +40,11 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# The motion vector word's slice field is used by the top's route, and
+# bits 15 and 36 to 63 are reserved and ignored (interface specification,
+# "Motion vectors"), so the slice reads none of them.
+[[allow]]
+what = "unread_input"
+names = ["mv_data[12]", "mv_data[13]", "mv_data[14]", "mv_data[15]", "mv_data[36]", "mv_data[37]", "mv_data[38]", "mv_data[39]", "mv_data[40]", "mv_data[41]", "mv_data[42]", "mv_data[43]", "mv_data[44]", "mv_data[45]", "mv_data[46]", "mv_data[47]", "mv_data[48]", "mv_data[49]", "mv_data[50]", "mv_data[51]", "mv_data[52]", "mv_data[53]", "mv_data[54]", "mv_data[55]", "mv_data[56]", "mv_data[57]", "mv_data[58]", "mv_data[59]", "mv_data[60]", "mv_data[61]", "mv_data[62]", "mv_data[63]"]
+reason = "the motion vector word's slice field (used by the top) and its reserved bits, which the specification ignores"

@@ -42,6 +42,7 @@ module ldec_tb;
   localparam int MAX_CYCLES = 400000;
   localparam int MAX_FAILURES = 10;
   localparam int PROBE_ROWS = 12;
+  localparam int WORKLOAD_JOBS = 9;
 
   // Ports of the block
 
@@ -390,6 +391,20 @@ module ldec_tb;
   int ref_hold_start = -1;
   bit ref_hold_over = 1'b0;
 
+  // Out-of-range dy sent for one slice in place of -48 and +47, and one fill
+  // beat of a slice sent with a wrong row slot; each adds its slice's flag
+  int mv_widen_slice = -1;
+  int ref_bad_slice = -1;
+  int ref_bad_beat = 0;
+  logic [31:0] slice_flags_added [8];
+
+  // One lane's chunks held back once, after a number of its beats
+  int bits_hold_lane = -1;
+  int bits_hold_beat = 0;
+  int bits_hold_cycles = 0;
+  int bits_hold_start = -1;
+  bit bits_hold_over = 1'b0;
+
   // Port use in the current job: beats sent, and cycles in which beats were
   // waiting but no destination was allowed
   int port_beats [4];
@@ -433,6 +448,11 @@ module ldec_tb;
     end
     ref_hold_start = -1;
     ref_hold_over = 1'b0;
+    bits_hold_start = -1;
+    bits_hold_over = 1'b0;
+    for (int s = 0; s < 8; s++) begin
+      slice_flags_added[s] = '0;
+    end
     chunk_lane = -1;
     chunk_left = 0;
   endtask
@@ -461,6 +481,11 @@ module ldec_tb;
     if (pick >= 0) begin
       s_mv_valid = 1'b1;
       s_mv_data = mv_mem[pick * MV_STRIDE + mv_sent[pick]];
+      if (pick == mv_widen_slice
+          && ($signed(s_mv_data[35:26]) == 10'sd47 || $signed(s_mv_data[35:26]) == -10'sd48)) begin
+        s_mv_data[35:26] = s_mv_data[35:26] + (s_mv_data[35] ? -10'sd64 : 10'sd64);
+        slice_flags_added[pick] = slice_flags_added[pick] | 32'h8;
+      end
       mv_sent[pick] = mv_sent[pick] + 1;
       mv_last = pick;
       port_beats[0] = port_beats[0] + 1;
@@ -548,6 +573,10 @@ module ldec_tb;
       s_ref_valid = 1'b1;
       s_ref_tag = beat[267:256];
       s_ref_data = beat[255:0];
+      if (pick == ref_bad_slice && ref_sent[pick] == ref_bad_beat) begin
+        s_ref_tag[5:3] = s_ref_tag[5:3] + 3'd1;
+        slice_flags_added[pick] = slice_flags_added[pick] | 32'h10;
+      end
       ref_sent[pick] = ref_sent[pick] + 1;
       ref_last = pick;
       port_beats[2] = port_beats[2] + 1;
@@ -589,8 +618,25 @@ module ldec_tb;
   bit inject_first = 1'b0;
   int inject_done = 0;
 
+  function automatic bit bits_held_back(input int lane);
+    if (lane != bits_hold_lane || bits_hold_over || bits_sent[lane] < bits_hold_beat) begin
+      return 1'b0;
+    end
+    if (bits_hold_start < 0) begin
+      bits_hold_start = cycle;
+      $display("%t BENCH lane %0d chunks held from beat %0d for %0d cycles", $realtime, lane, bits_sent[lane],
+               bits_hold_cycles);
+    end
+    if (cycle - bits_hold_start >= bits_hold_cycles) begin
+      bits_hold_over = 1'b1;
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   function automatic bit header_allowed(input int lane);
-    return lane_ready_before[lane] === 1'b1 && tready_before === 1'b1 && (cycle - header_cycle[lane]) >= 3;
+    return lane_ready_before[lane] === 1'b1 && tready_before === 1'b1 && (cycle - header_cycle[lane]) >= 3
+           && !bits_held_back(lane);
   endfunction
 
   always @(tick) begin : bits_port
@@ -1257,7 +1303,7 @@ module ldec_tb;
     // flags
     reg_expect(REG_ERROR, params[19] | extra_error, 32'hF, "ERROR after the job");
     for (int s = 0; s < 8; s++) begin
-      reg_expect(REG_SLICE_STS + 12'(4 * s), params[20+s] & SLICE_FLAGS, 32'h1F,
+      reg_expect(REG_SLICE_STS + 12'(4 * s), (params[20+s] | slice_flags_added[s]) & SLICE_FLAGS, 32'h1F,
                  $sformatf("SLICE_STS[%0d] after the job", s));
     end
 
@@ -1369,9 +1415,14 @@ module ldec_tb;
     set_stalls(40, 40, 40, 40, 60);
     start_job();
     finish_job(0);
+    // the second job refills the same rows into the same slots, so a beat
+    // that is counted but not written leaves the cache as it was
     set_stalls(80, 10, 60, 20, 30);
+    ref_bad_slice = 0;
+    ref_bad_beat = 5;
     start_job();
     finish_job(0);
+    ref_bad_slice = -1;
   endtask
 
   task automatic run_workload();
@@ -1380,6 +1431,12 @@ module ldec_tb;
     start_job();
     finish_job(0);
     report_rate();
+
+    // more jobs until the low halves of SYMBOLS and CYCLES have carried
+    for (int job = 1; job < WORKLOAD_JOBS; job++) begin
+      start_job();
+      finish_job(0);
+    end
   endtask
 
   task automatic probe_table_row(input int row, input bit first_refused);
@@ -1428,6 +1485,50 @@ module ldec_tb;
     end
   endtask
 
+  // STATUS.CORE_RESET reads clear from a fixed read launch after rst_n rises,
+  // since the core leaves reset on the fourth edge and the slices two edges
+  // later. A reset of 4 + p cycles that starts right after a read puts the
+  // rise in axil_clk phase p, and the first read launch that sees the flag
+  // clear is then RELEASE_READ_CYCLES[p] cycles after the rise.
+  localparam int RELEASE_READ_CYCLES [2] = '{6, 7};
+  localparam int RELEASE_DELAYS = 12;
+
+  task automatic check_core_release();
+    logic [31:0] status;
+    int rise_cycle;
+    int launch;
+    int first_clear;
+    int last_set;
+    for (int phase = 0; phase < 2; phase++) begin
+      first_clear = 1 << 30;
+      last_set = -1;
+      for (int delay = 0; delay < RELEASE_DELAYS; delay++) begin
+        core_reset_pulse(4 + phase);
+        rise_cycle = cycle;
+        repeat (delay) @(tick);
+        reg_read(REG_STATUS, status);
+        launch = axil_launch_cycle - rise_cycle;
+        if (status[0] === 1'b0 && launch < first_clear) begin
+          first_clear = launch;
+        end
+        if (status[0] === 1'b1 && launch > last_set) begin
+          last_set = launch;
+        end
+        wait_core_ready();
+      end
+      $display("%t BENCH core release, phase %0d: last read with CORE_RESET set launched %0d cycles after rst_n rose, first clear %0d",
+               $realtime, phase, last_set, first_clear);
+      if (last_set >= first_clear) begin
+        fail($sformatf("STATUS.CORE_RESET set in a read launched %0d cycles after rst_n rose, clear at %0d", last_set,
+                       first_clear));
+      end
+      if (first_clear != RELEASE_READ_CYCLES[phase]) begin
+        fail($sformatf("first read with STATUS.CORE_RESET clear launched %0d cycles after rst_n rose, expected %0d",
+                       first_clear, RELEASE_READ_CYCLES[phase]));
+      end
+    end
+  endtask
+
   task automatic run_reset_core();
     bring_up("random");
     set_stalls(20, 20, 20, 20, 80);
@@ -1465,6 +1566,10 @@ module ldec_tb;
     wait_core_ready();
     reg_expect(REG_STATUS, 32'h0, 32'hFF03, "STATUS after a refused CTRL write");
     reg_write(REG_ERROR, ERROR_REFUSED, OKAY);
+
+    // release edge, from one STATUS read after each core reset, placed one
+    // cycle later each time and with the release in both axil_clk phases
+    check_core_release();
 
     // reload the rest and run again
     load_cdf_tables();
@@ -1792,6 +1897,7 @@ module ldec_tb;
     ref_early = 1'b1;
     bring_up("motion");
     set_stalls(20, 20, 0, 20, 90);
+    mv_widen_slice = 0;
     start_job();
     finish_job(0);
   endtask
@@ -1802,10 +1908,16 @@ module ldec_tb;
     ref_hold_slice = 3;
     ref_hold_beat = 0;
     ref_hold_cycles = 300;
+    bits_hold_lane = 1;
+    bits_hold_beat = 10;
+    bits_hold_cycles = 1500;
     start_job();
     finish_job(0);
     if (!ref_hold_over) begin
       fail("the fills of slice 3 were never held back");
+    end
+    if (!bits_hold_over) begin
+      fail("the chunks of lane 1 were never held back");
     end
   endtask
 
