@@ -119,3 +119,12 @@ cells, taps and macros over the core.
      - 0
      - 5,890
      - 81.6%
+   * - `top-route-4 <ldec_top_power_grid.rst>`_
+     - routed, repaired, GDS
+     - +184.9 (flow, extracted)
+     - 0
+     - +31.6 (FF +12.9)
+     - 74 edges
+     - 0
+     - 5,899
+     - 81.6%

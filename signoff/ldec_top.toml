@@ -12,11 +12,7 @@ gds = "build/ldec_top/final/ldec_top.gds"
 # The final layout step writes these points from the grid, and they follow
 # the straps rather than the pitch, since pdngen lays the ground strap
 # first. Fed over every top strap, the grid would show almost no drop.
-# The slice's timing view carries no power, so each slice is charged with
-# 24.4 mW: 16.6 mW for its SRAMs by the specification (8 x 1.5, 2 x 1.8
-# and 1.0) and 7.8 mW for its logic, from the slice's own layout run at SS.
 [power]
-macro_mw.ldec_slice = 24.4
 sources.VDD = [
     ["M9", 32.000, 16.000], ["M9", 32.000, 20.000], ["M9", 32.000, 24.000], ["M9", 32.000, 28.000], ["M9", 32.000, 32.000],
     ["M9", 32.000, 64.000], ["M9", 32.000, 68.000], ["M9", 32.000, 72.000], ["M9", 32.000, 76.000], ["M9", 32.000, 80.000],
@@ -320,6 +316,7 @@ sdc = ["constraints/ldec_top.shift.sdc"]
 
 [[macro]]
 name = "ldec_slice"
+report = "build/signoff/ldec_slice/report.json"
 lef = "build/ldec_slice/views/ldec_slice.lef"
 gds = "build/ldec_slice/final/ldec_slice.gds"
 lib = { slow = "build/ldec_slice/views/ldec_slice_SS.lib", typical = "build/ldec_slice/views/ldec_slice_TT.lib", fast = "build/ldec_slice/views/ldec_slice_FF.lib" }

@@ -2,25 +2,32 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-function ci-early signoff signoff-slice signoff-top measure-all
+.PHONY: ci ci-top-function ci-slice-function ci-early signoff signoff-slice signoff-top
 
-# The test command. The slice's flow runs through global placement with its
-# equivalence proof and floorplan checks (ci-slice), and on to its views,
-# which the top's early run reads for the slice's arcs.
-ci: ci-function ci-slice ci-early tools-present
+# The test command, meant for make -j3. Function checks of each level
+# (testbench, coverage, mutants), the slice's flow through global placement
+# with its equivalence proof and floorplan checks (ci-slice), and the early
+# sign-off of both levels. The slice's flow goes on to its views, which the
+# top's early run reads for the slice's arcs.
+ci: tools-present ci-top-function ci-slice-function ci-slice ci-early
 
-ci-function:
-	signoff run signoff/ldec_top.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/ci_top
-	signoff run signoff/ldec_slice.toml --only lock,design,mutants -j 4 --out $(SIGNOFF_OUT)/ci_slice
+ci-top-function:
+	signoff run signoff/ldec_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci_top
+
+ci-slice-function:
+	signoff run signoff/ldec_slice.toml --only lock,design,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci_slice
 
 ci-early: slice-views top-synth
 	signoff run signoff/ldec_slice.toml --early $(BUILD)/ldec_slice/layout/global.def --out $(SIGNOFF_OUT)/ci_slice_early
 	signoff run signoff/ldec_top.toml --early $(BUILD)/ldec_top/synth/ldec_top.v --out $(SIGNOFF_OUT)/ci_top_early
 
-# Every level from a clean checkout to GDS, then the whole sign-off of each,
-# one at a time, the slice first because the top's levels check reads its
-# run, then the project's own scripts.
-signoff: signoff-top measure scan-sim xcheck
+# Every level from a clean checkout to GDS, the whole sign-off of each, one
+# at a time and the slice first, because the top's levels check and its
+# drop analysis read the slice's run, then the project's own scripts.
+signoff: signoff-top
+	$(MAKE) measure
+	$(MAKE) scan-sim
+	$(MAKE) xcheck
 
 signoff-slice: slice-final slice-views
 	signoff run signoff/ldec_slice.toml -j 8

@@ -93,8 +93,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch \
     -offset [expr {$spine_bottom + 4.0}]
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_pitch -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch $m8_pitch -offset 4.0
+set m7_pitch [expr {$column_pitch / $m7_straps_per_column}]
+set m7_offset [expr {fmod($slice_width / 2, $m7_pitch) - (0.544 + 0.48) / 2}]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
+    -pitch $m8_pitch -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
     -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}

@@ -67,14 +67,29 @@ set ver_pin_layers {M7}
 # drop analysis, whose worst drop lay in the spine's rails at its centre.
 set m5_pitch 5.4
 set m6_pitch 11.7
-set m7_pitch 10.8
-set m8_pitch 21.6
+# The drop analysis draws a slice's current at the middle of each of its
+# M6 pins, on the slice's vertical centre line. With M7 at a 10.8 um pitch
+# the nearest strap of a rail lay up to 2.6 um from that line, and the
+# 0.288 um pin alone dropped about 6 mV at 50 mW a slice. The M7 pitch is
+# therefore an 18th of the column pitch, and each slice's centre line lies
+# between a VSS and a VDD strap (see the floorplan).
+set m7_straps_per_column 18
 set m9_pitch 48.0
 # A bump feeds its strap at a few points, and M9 has 0.4 ohm a square, so
 # the current crowds there: with 1.6 um straps the slices dropped 1.9% at
-# sign-off. The straps are four times as wide.
-set m9_width 6.4
+# sign-off, and 1.54% with 6.4 um straps at 24.4 mW a slice. From the
+# slices' centre lines the current then ran 10 to 14 um along M8 to the
+# nearest strap of its rail. The straps are now 16 um wide, which leaves
+# 8 um between the rails and brings their edges within about 4 um of every
+# centre line. The bumps stay on the straps' centre lines.
+set m9_width 16.0
 set m9_offset 8.0
+# M8 carries that current sideways to M9 and allows at most 2 um, so its
+# straps are that wide at the least spacing of wide wires (1 um). That
+# took the drop from 1.26% to 0.84% at 50 mW a slice, against a 10.8 um
+# pitch.
+set m8_width 2.0
+set m8_pitch 6.0
 
 # routing
 set min_layer M2
