@@ -461,7 +461,7 @@ AXI4-Lite registers
 
 The slave handles one transaction at a time. When a read and a write are both
 waiting, the write is taken first, and the read then returns the written value.
-``s_axil_wstrb`` is ignored: every write sets all 32 bits. An address outside the
+``s_axil_wstrb`` is ignored: every write sets all 32 bits. Address bits ``[1:0]`` are ignored, because every register is a 32-bit word. An address outside the
 map answers DECERR, and a read of a write-only register returns 0.
 
 .. list-table:: Register map

@@ -378,3 +378,8 @@ name = "s_ref_*"
 modes = ["shift"]
 input_pct = [0, 55]
 output_pct = [0, 55]
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "registers are 32-bit words, so the byte address bits are ignored, and every write sets all 32 bits, so the byte strobes are ignored (interface specification, AXI4-Lite registers)"
