@@ -37,17 +37,17 @@ specification. The last column names the testbench run (``+test=NAME`` of
      - The spine's buses need about 2,200 tracks where a 60 um spine has 2,187 on M4 and M6.
      - serious
      - Shared tagged buses (about 1,300 wires at the worst cross-section) in a spine of about 70 um at no more than 60% of M4 and M6.
-     - first top-level global route (runs/)
+     - first top-level global route, 45.2% of M4 and M6 (runs/ldec_top_first_placement.rst); routed, 49.0% (runs/ldec_top_clock_route.rst)
    * - R5
      - Counted from the clock pin, the ``s_ref_`` ready at 55% misses by 130 ps with 550 ps of insertion.
      - serious
      - Budgets count from the mean clock arrival, because the chip balances every block to one root; insertion planned at 450 ps.
-     - clock-tree trial of the first full pass (not run yet)
+     - clock trees of the first full pass: 443 to 499 ps on flat timing, skew 55.2 ps (``make measure``, doc/measurements.rst)
    * - R6
      - Skid buffers on every port bit and one stage per slice give about 20,000 top cells against 15,000.
      - moderate
      - One tagged register stage per column of slices; the outline is set from the trial synthesis.
-     - trial synthesis (runs/)
+     - trial synthesis (runs/trial-synthesis-lanes.rst)
    * - R7
      - With the divider held in reset by ``axil_rst_n``, the AXI4-Lite domain gets at most one clock edge in reset, so ``BVALID`` stays high.
      - serious
@@ -92,4 +92,4 @@ specification. The last column names the testbench run (``+test=NAME`` of
      - Lane 1's vector arrives one cycle after lane 0's, so lockstep lanes give lane 0 13 cycles from its vector to its lane register.
      - moderate
      - Lane 1 runs one cycle behind lane 0 with a delayed coefficient word, and the packer realigns the lanes.
-     - latency measurement of the first full pass (not run yet)
+     - ``make measure-pipeline``: 12 cycles for each lane
