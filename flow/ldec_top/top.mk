@@ -48,7 +48,7 @@ TOP_route_INPUTS = $(TOP_BUILD)/cts.odb $(TOP_SETUP) $(TOP_SDC) $(TOP_SLICE_LEF)
 TOP_repair_INPUTS = $(TOP_BUILD)/route.odb $(TOP_SETUP) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_CLOCK_LIB_SS) \
 	$(TOP_CLOCK_LIB_FF) $(ROOT)/flow/ldec_top/repair.tcl
 TOP_final_INPUTS = $(TOP_BUILD)/repair.odb $(TOP_SETUP) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_CLOCK_LIB_SS) \
-	$(ROOT)/flow/ldec_top/final.tcl $(ROOT)/flow/ldec_top/picture.tcl $(wildcard $(TOP_SLICE_GDS))
+	$(ROOT)/flow/ldec_top/final.tcl $(ROOT)/flow/ldec_top/picture.tcl $(ROOT)/scripts/merge_gds.py $(wildcard $(TOP_SLICE_GDS))
 
 $(TOP_BUILD)/%.inputs: FORCE
 	@mkdir -p $(@D)
@@ -133,16 +133,21 @@ $(TOP_BUILD)/repair.odb: $(TOP_BUILD)/repair.inputs
 TOP_FINAL := $(TOP_BUILD)/final
 TOP_GDS_ALLOW_EMPTY ?= fakeram.*
 TOP_KIT_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+# The stock DEF-to-GDS script left the top's fill and decap cells off their
+# places (sign-off's lvs found 235,816 of them), so the top streams with the
+# same merge as the slice, which passes.
+TOP_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach master,fakeram_256x64 fakeram7_64x256 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(master).lef) \
+	$(TOP_SLICE_LEF)
 $(TOP_FINAL)/ldec_top.def: $(TOP_BUILD)/final.inputs
 	$(call layout,$(ROOT)/flow/ldec_top/final.tcl,$(TOP_BUILD)/final.log,$(TOP_BUILD),\
 		$(TOP_CLOCK_VARIABLES) SLICE_LIB=$(TOP_CLOCK_LIB_SS))
-	sed 's|<lef-files>.*</lef-files>|<lef-files>$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef</lef-files>|' \
-		$(PLATFORM_DIR)/KLayout/asap7.lyt > $(TOP_FINAL)/ldec_top.lyt
-	env GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=ldec_top \
-		-rd in_def=$(TOP_FINAL)/ldec_top.def -rd in_files="$(TOP_KIT_GDS) $(wildcard $(TOP_SLICE_GDS))" \
-		-rd seal_file= -rd layer_map= -rd out_file=$(TOP_FINAL)/ldec_top.gds \
-		-rd tech_file=$(TOP_FINAL)/ldec_top.lyt -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/gds.log 2>&1 \
-		|| { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
+	klayout -zz -r $(ROOT)/scripts/merge_gds.py \
+		-rd def=$(TOP_FINAL)/ldec_top.def -rd out=$(TOP_FINAL)/ldec_top.gds \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_GDS_LEFS)" \
+		-rd cells="$(TOP_KIT_GDS) $(wildcard $(TOP_SLICE_GDS))" -rd allow_empty='$(TOP_GDS_ALLOW_EMPTY)' \
+		> $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SLICE_LEF=$(TOP_SLICE_LEF) \
 		LDEC_DEF=$(TOP_FINAL)/ldec_top.def LDEC_PNG=$(TOP_BUILD)/final.png \
 		$(VIEW_TOOL) -no_init -exit $(ROOT)/flow/ldec_top/picture.tcl > $(TOP_BUILD)/final_picture.log 2>&1
