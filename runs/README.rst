@@ -128,3 +128,21 @@ cells, taps and macros over the core.
      - 0
      - 5,899
      - 81.6%
+   * - `slice-signoff-2 <ldec_slice-signoff-2.rst>`_
+     - whole sign-off, PASS
+     - +99.3
+     - 0
+     - +4.3 (FF)
+     - 2 edges
+     - 0
+     - 7,828
+     - 54.2%
+   * - `top-signoff-1 <ldec_top-signoff-1.rst>`_
+     - whole sign-off, 2 items failed
+     - +184.9 (flow)
+     - 0
+     - +12.9 (FF, flow)
+     - 74 edges
+     - not finished
+     - 5,899
+     - 81.6%
