@@ -28,10 +28,20 @@ and the run was started again.
     PASS  routing      5 of 5 items passed
     PASS  mutants      2 of 2 items passed
 
-Every other check that had finished when this record was written passed
-(lock, size, placement, crossings, design, grid, parasitics, corners,
-macros, exceptions, clocks, constrained, sdc). DRC, levels and record had
-not finished; their outcome is not recorded here.
+The run ended ``SIGNOFF FAIL ldec_top: 26 passed; failed: drc, lvs,
+electrical``. Levels and goals passed, and the figures were written to
+``runs/signoff.csv``. The drc failure is the same stream fault as lvs:
+
+.. code-block:: text
+
+    FAIL  drc          2 of 32 items passed, 5135 s
+            fail gds/cells: 235816 cells differ between the GDS and the database ...
+            fail rule/ACTIVE.S.2A: 27173 of 'Min. horizontal spacing between ACTIVE ...'
+            fail rule/LIG.LISD.S.9A: 408045 of 'Min. vertical spacing between LIG and GATE ...'
+            fail rule/M1.A.1: 70142 of 'Min. area of M1 : 504nm2' ...
+
+Every marker lies on the front-end and first-metal layers of the spine's
+cells, where the misplaced fill and decap cells overlap the logic.
 
 The slew miss is the input buffer of ``s_ref_data[8]``. The fill port's pins
 sit on the north edge between columns 1 and 2, where the slices reach the
