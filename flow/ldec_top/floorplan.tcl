@@ -61,8 +61,12 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # the spine's height on M4 and M6.
 set centre [expr {$die_width / 2}]
 set clock_x [expr {0.016 + 0.064 * round(($centre - 0.016) / 0.064)}]
+# The pin is as wide as the trunk's M7 wire (0.16 um, see the clock tree),
+# so that the trunk meets it in one rectangle: with a pin of the least
+# width the router left a non-rectangular joint at the pin (Rect Only) once
+# the north ports' nets took their spacing rule.
 place_pin -pin_name clk -layer M7 -location [list $clock_x [expr {$die_height - 0.2}]] \
-    -pin_size {0.032 0.4} -force_to_die_boundary
+    -pin_size {0.16 0.4} -force_to_die_boundary
 set spine_pins "[expr {$spine_bottom + $pin_escape}]-[expr {$spine_top - $pin_escape}]"
 set_io_pin_constraint -pin_names [get_ports {s_bits_* s_mv_* s_hyp_*}] -region left:$spine_pins
 set_io_pin_constraint -pin_names [get_ports m_lat_*] -region right:$spine_pins
