@@ -17,7 +17,10 @@ ci-top-function:
 ci-slice-function:
 	signoff run signoff/ldec_slice.toml --only lock,design,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/ci_slice
 
-ci-early: slice-views top-synth
+# The top's stages find the slice's views when make reads its files, so
+# once the slice's views are built the top is made by a make of its own.
+ci-early: slice-views
+	$(MAKE) top-synth
 	signoff run signoff/ldec_slice.toml --early $(BUILD)/ldec_slice/layout/global.def --out $(SIGNOFF_OUT)/ci_slice_early
 	signoff run signoff/ldec_top.toml --early $(BUILD)/ldec_top/synth/ldec_top.v --out $(SIGNOFF_OUT)/ci_top_early
 
@@ -32,5 +35,6 @@ signoff: signoff-top
 signoff-slice: slice-final slice-views
 	signoff run signoff/ldec_slice.toml -j 8
 
-signoff-top: signoff-slice top-final
+signoff-top: signoff-slice
+	$(MAKE) top-final
 	signoff run signoff/ldec_top.toml -j 8

@@ -82,6 +82,23 @@ for {set y [expr {$spine_bottom + 4.0}]} {$y < $spine_top} {set y [expr {$y + $m
         lappend strap_exclusions -exclude $edge:[expr {$y - 1.0}]-[expr {$y + 1.0}]
     }
 }
+# The M7 supply straps cross the slices up to the north edge in pairs (VDD,
+# then VSS 1.024 um further east). A north pin over a pair's columns sent
+# its wire a track or more sideways at the edge, beside its neighbours for
+# the 183 um down to the spine: in the first sign-off run, 43 of the 456
+# north pins stood there, and the wire of s_ref_data[8] ran between two
+# others with 50 fF against 26 fF, which gave 0.369 ns of slew at SS
+# (0.32 allowed). No north pin stands within 0.3 um of a strap's edge.
+set m7_pitch [expr {$column_pitch / $m7_straps_per_column}]
+set m7_offset [expr {fmod($slice_width / 2, $m7_pitch) - (0.544 + 0.48) / 2}]
+# The exclusions bound the pins' centres, so they take half a pin's width
+# (0.016 um) beyond the clearance.
+set m7_pin_clearance 0.3
+for {set x $m7_offset} {$x < $die_width} {set x [expr {$x + $m7_pitch}]} {
+    set west [expr {max(0, $x - 0.272 - $m7_pin_clearance - 0.016)}]
+    set east [expr {min($die_width, $x + 1.024 + 0.272 + $m7_pin_clearance + 0.016)}]
+    lappend strap_exclusions -exclude top:$west-$east
+}
 place_pins -hor_layers $hor_pin_layers -ver_layers $ver_pin_layers \
     -exclude top:[expr {$centre - 1}]-[expr {$centre + 1}] {*}$strap_exclusions
 
@@ -97,8 +114,6 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch \
     -offset [expr {$spine_bottom + 4.0}]
-set m7_pitch [expr {$column_pitch / $m7_straps_per_column}]
-set m7_offset [expr {fmod($slice_width / 2, $m7_pitch) - (0.544 + 0.48) / 2}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
     -pitch $m8_pitch -offset 4.0

@@ -11,34 +11,6 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_clock_layer-$max_la
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 set_wire_rc -signal -layers {M4 M5}
 
-# The north ports' nets run about 183 um on M7 from their pins over a
-# slice down to their buffers in the spine, with no row on the way. Where
-# the router put two of them on neighbouring tracks, the coupling nearly
-# doubled the wire's capacitance (50 fF against 26 fF) and the first
-# sign-off run saw 0.369 ns of slew at SS against 0.32. Their nets keep a
-# free track on each side on M7, at the least width.
-create_ndr -name north_port -width {M7 0.032} -spacing {M7 0.096}
-set block [ord::get_db_block]
-set die_top [[$block getDieArea] yMax]
-set north_nets 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            if {[$box yMax] == $die_top} {
-                assign_ndr -ndr north_port -net [$net getName]
-                incr north_nets
-                break
-            }
-        }
-    }
-}
-puts "route: north-port rule on $north_nets nets"
-if {$north_nets == 0} {
-    error "route: no net of a north port found"
-}
-
 # global route, and setup repair on its wires
 global_route -verbose -congestion_iterations 50 \
     -congestion_report_file $build/route.congestion.rpt

@@ -27,7 +27,7 @@ TOP_LAYOUT_VARIABLES = LDEC_THREADS=$(TOP_THREADS) TOP_NETLIST=$(TOP_BUILD)/synt
 TOP_synth_INPUTS = $(TOP_RTL) $(TOP_SETUP) $(TOP_SDC) $(ROOT)/tools/synth.tcl $(TOP_SLICE_LIB)
 TOP_outline_INPUTS = $(ROOT)/rtl/ldec_slice.sv $(ROOT)/scripts/slice_outline_lef.py
 TOP_floorplan_INPUTS = $(TOP_BUILD)/synth/ldec_top.v $(TOP_SETUP) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) \
-	$(ROOT)/flow/ldec_top/floorplan.tcl
+	$(ROOT)/flow/ldec_top/floorplan.tcl $(ROOT)/scripts/check_north_pins.py
 TOP_place_INPUTS = $(TOP_BUILD)/floorplan.odb $(TOP_SETUP) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) \
 	$(ROOT)/flow/ldec_top/place.tcl $(ROOT)/scripts/spine_tracks.py $(ROOT)/scripts/pin_density.py
 
@@ -78,8 +78,11 @@ $(TOP_BUILD)/slice_outline.lef: $(TOP_BUILD)/outline.inputs
 		--width $(word 1,$(TOP_SLICE_OUTLINE_UM)) --height $(word 2,$(TOP_SLICE_OUTLINE_UM)) --out $@
 
 # floorplan
+# No north pin over an M7 strap; clk is placed by hand on the centre
+# channel's axis, between the two straps that the grid cuts back from it.
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 	$(call layout,$(ROOT)/flow/ldec_top/floorplan.tcl,$(TOP_BUILD)/floorplan.log,$(TOP_BUILD),$(TOP_LAYOUT_VARIABLES))
+	python3 $(ROOT)/scripts/check_north_pins.py --def $(TOP_BUILD)/floorplan.def --except clk
 
 # placement, first global route, the spine's track usage, pin density and
 # spacing over windows of 45 M2 tracks, and a picture
