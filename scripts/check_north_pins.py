@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check that no north-edge pin of a DEF stands over an M7 supply strap.
+"""Check the north-edge pins of a DEF: clear of the M7 straps, and apart.
 
 Reads the PINS and SPECIALNETS sections of a DEF. A pin counts as a north
 pin when its placement lies within a micron of the die's top edge. Every
@@ -82,6 +82,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--clearance", type=float, default=0.3,
                         help="least gap in um between a north pin and a strap's edge")
+    parser.add_argument("--pitch", type=float, default=0.0,
+                        help="least distance in um between neighbouring north pins")
     parser.add_argument("--except", dest="excepted", action="append", default=[],
                         help="a pin that the check leaves out (repeatable)")
     args = parser.parse_args()
@@ -110,7 +112,16 @@ def main():
           f"pins within {args.clearance} um of a strap {len(failures)}")
     for name, x, centre, gap in failures[:20]:
         print(f"  {name} at x {x:.3f} um, strap at {centre:.3f} um, gap {gap:.3f} um")
-    return 1 if failures else 0
+    close = []
+    if args.pitch > 0:
+        order = sorted((pin[0], name) for name, pin in north.items())
+        for (x_a, name_a), (x_b, name_b) in zip(order, order[1:]):
+            if x_b - x_a < args.pitch * units - 0.5:
+                close.append((name_a, name_b, (x_b - x_a) / units))
+        print(f"neighbouring north pins under {args.pitch} um apart {len(close)}")
+        for name_a, name_b, distance in close[:20]:
+            print(f"  {name_a} and {name_b}, {distance:.3f} um")
+    return 1 if failures or close else 0
 
 
 if __name__ == "__main__":

@@ -266,6 +266,21 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_figures clock_SS
 
+# Every port's net but clk's is kept as it is from here on, so that each
+# port keeps the buffer that the placement gave it: setup repair removes
+# the buffers that it finds to spare, and in one run took those of
+# s_axil_araddr[7] and [10], which sign-off's port_buffers check asks for.
+set kept_port_nets 0
+foreach port [get_ports *] {
+    if {[get_name $port] eq "clk"} continue
+    set net [get_nets -quiet -of_objects $port]
+    if {$net ne ""} {
+        set_dont_touch $net
+        incr kept_port_nets
+    }
+}
+puts "clock: $kept_port_nets port nets kept"
+
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin

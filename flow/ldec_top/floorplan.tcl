@@ -60,6 +60,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # the rest of the north pins sit around it. The west and east pins share
 # the spine's height on M4 and M6.
 set centre [expr {$die_width / 2}]
+# The AXI4-Lite, reset, scan and test pins lie within this of the centre,
+# above the registers that they serve; the fill port's within 240 um.
+set control_reach 100
 set clock_x [expr {0.016 + 0.064 * round(($centre - 0.016) / 0.064)}]
 # The pin is as wide as the trunk's M7 wire (0.16 um, see the clock tree),
 # so that the trunk meets it in one rectangle: with a pin of the least
@@ -71,7 +74,7 @@ set spine_pins "[expr {$spine_bottom + $pin_escape}]-[expr {$spine_top - $pin_es
 set_io_pin_constraint -pin_names [get_ports {s_bits_* s_mv_* s_hyp_*}] -region left:$spine_pins
 set_io_pin_constraint -pin_names [get_ports m_lat_*] -region right:$spine_pins
 set_io_pin_constraint -pin_names [get_ports {s_axil_* rst_n axil_rst_n scan_* test_mode}] \
-    -region top:[expr {$centre - 60}]-[expr {$centre + 60}]
+    -region top:[expr {$centre - $control_reach}]-[expr {$centre + $control_reach}]
 set_io_pin_constraint -pin_names [get_ports s_ref_*] \
     -region top:[expr {$centre - 240}]-[expr {$centre + 240}]
 # The spine's M6 supply straps run out to the west and east edges, so no
@@ -99,8 +102,140 @@ for {set x $m7_offset} {$x < $die_width} {set x [expr {$x + $m7_pitch}]} {
     set east [expr {min($die_width, $x + 1.024 + 0.272 + $m7_pin_clearance + 0.016)}]
     lappend strap_exclusions -exclude top:$west-$east
 }
+# Over a channel the router takes M3 or M5 down to the spine, whose wires
+# have several times M7's resistance: in one run the pins over the centre
+# channel gave up to 0.472 ns of slew at SS. No north pin but clk stands
+# over a channel, so every north wire runs on M7 over a slice.
+for {set column 1} {$column < $slice_columns} {incr column} {
+    set west [expr {$column * $column_pitch - $channel - $m7_pin_clearance - 0.016}]
+    set east [expr {$column * $column_pitch + $m7_pin_clearance + 0.016}]
+    lappend strap_exclusions -exclude top:$west-$east
+}
 place_pins -hor_layers $hor_pin_layers -ver_layers $ver_pin_layers \
     -exclude top:[expr {$centre - 1}]-[expr {$centre + 1}] {*}$strap_exclusions
+
+# north pins spread
+# The pin placer sets the north pins two M7 tracks apart, so a free track
+# lies between two wires. Where the router stepped a wire into such a
+# track, it ran beside two others down to the spine: with the pins clear of
+# the straps, s_axil_araddr[7] still reached 0.363 ns of slew at SS. The
+# north pins are spread to six tracks (0.384 um), in the placer's order,
+# each as near its place as the pitch, the straps, the channels and the
+# clk keep-out allow, and their nets keep a free track on each side
+# (routing stage). At four tracks, with that rule, the global router still
+# found the M7 tracks over the densest pins full and sent nine nets
+# sideways to the channels.
+set north_pitch 0.384
+set keep_outs [list [list [expr {$centre - 1}] [expr {$centre + 1}]]]
+foreach {option range} $strap_exclusions {
+    if {[string match top:* $range]} {
+        lappend keep_outs [split [string range $range 4 end] -]
+    }
+}
+proc north_slot_free {x keep_outs} {
+    foreach range $keep_outs {
+        if {$x >= [lindex $range 0] && $x <= [lindex $range 1]} {
+            return 0
+        }
+    }
+    return 1
+}
+set block [ord::get_db_block]
+set die_top [[$block getDieArea] yMax]
+set north {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] eq "clk"} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box yMax] == $die_top} {
+                lappend north [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [$bterm getName] \
+                    [um [expr {[$box xMax] - [$box xMin]}]] [um [expr {[$box yMax] - [$box yMin]}]] \
+                    [um [expr {([$box yMin] + [$box yMax]) / 2}]] [[$box getTechLayer] getName]]
+            }
+        }
+    }
+}
+# Each group is spread in the placer's order, each pin as near its place as
+# the pitch allows: pool adjacent violators on x - i * step for the least
+# squared shift, held within the group's region, then walk east to the next
+# free slot. The step is the pitch over the share of the edge that the
+# straps' keep-outs leave (about four fifths), so that the walk seldom has
+# to push a pin past its target. The ports of the control region (within
+# 100 um of the centre) go first, then the fill port's (within 240 um),
+# clear of them.
+proc spread_north {pins pitch keep_outs taken west east} {
+    set step [expr {$pitch * 1.3}]
+    set pins [lsort -real -index 0 $pins]
+    set count_all [llength $pins]
+    set low $west
+    # the walk may still push the last pin past one keep-out (2.2 um)
+    set high [expr {$east - 2.5 - ($count_all - 1) * $step}]
+    set blocks {}
+    foreach pin $pins index [lsearch -all $pins *] {
+        lappend blocks [list [expr {[lindex $pin 0] - $index * $step}] 1]
+        while {[llength $blocks] > 1 && [lindex $blocks end-1 0] > [lindex $blocks end 0]} {
+            lassign [lindex $blocks end-1] mean_a count_a
+            lassign [lindex $blocks end] mean_b count_b
+            set count [expr {$count_a + $count_b}]
+            set blocks [lreplace $blocks end-1 end \
+                [list [expr {($mean_a * $count_a + $mean_b * $count_b) / $count}] $count]]
+        }
+    }
+    set targets {}
+    foreach entry $blocks {
+        lassign $entry mean count
+        set mean [expr {min(max($mean, $low), $high)}]
+        for {set k 0} {$k < $count} {incr k} {
+            lappend targets [expr {$mean + [llength $targets] * $step}]
+        }
+    }
+    set last -1e9
+    set slots {}
+    foreach pin $pins target $targets {
+        set want [expr {max($target, $last + $pitch)}]
+        set slot [expr {0.016 + 0.064 * ceil(($want - 0.016) / 0.064 - 1e-6)}]
+        while {![north_slot_free $slot $keep_outs] || ![north_slot_apart $slot $taken $pitch]} {
+            set slot [expr {$slot + 0.064}]
+        }
+        lappend slots $slot
+        set last $slot
+    }
+    return [list $pins $slots]
+}
+proc north_slot_apart {x taken pitch} {
+    foreach other $taken {
+        if {abs($x - $other) < $pitch - 1e-6} {
+            return 0
+        }
+    }
+    return 1
+}
+set control {}
+set fill {}
+foreach pin $north {
+    if {[string match s_ref_* [lindex $pin 1]]} {
+        lappend fill $pin
+    } else {
+        lappend control $pin
+    }
+}
+set taken {}
+set moved 0.0
+foreach group [list $control $fill] reach [list $control_reach 240] {
+    lassign [spread_north $group $north_pitch $keep_outs $taken [expr {$centre - $reach}] \
+        [expr {$centre + $reach}]] pins slots
+    foreach pin $pins slot $slots {
+        lassign $pin x name width height y layer
+        if {abs($slot - $centre) > $reach} {
+            error "floorplan: north pin $name spread to $slot um, beyond its region"
+        }
+        place_pin -pin_name $name -layer $layer -location [list $slot $y] \
+            -pin_size [list $width $height]
+        set moved [expr {max($moved, abs($slot - $x))}]
+        lappend taken $slot
+    }
+}
+puts "floorplan: [llength $north] north pins spread to $north_pitch um, largest shift [format %.3f $moved] um"
 
 # power grid
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

@@ -78,11 +78,12 @@ $(TOP_BUILD)/slice_outline.lef: $(TOP_BUILD)/outline.inputs
 		--width $(word 1,$(TOP_SLICE_OUTLINE_UM)) --height $(word 2,$(TOP_SLICE_OUTLINE_UM)) --out $@
 
 # floorplan
-# No north pin over an M7 strap; clk is placed by hand on the centre
-# channel's axis, between the two straps that the grid cuts back from it.
+# No north pin over an M7 strap, and the north pins six tracks apart; clk
+# is placed by hand on the centre channel's axis, between the two straps
+# that the grid cuts back from it.
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 	$(call layout,$(ROOT)/flow/ldec_top/floorplan.tcl,$(TOP_BUILD)/floorplan.log,$(TOP_BUILD),$(TOP_LAYOUT_VARIABLES))
-	python3 $(ROOT)/scripts/check_north_pins.py --def $(TOP_BUILD)/floorplan.def --except clk
+	python3 $(ROOT)/scripts/check_north_pins.py --def $(TOP_BUILD)/floorplan.def --pitch 0.384 --except clk
 
 # placement, first global route, the spine's track usage, pin density and
 # spacing over windows of 45 M2 tracks, and a picture
