@@ -33,8 +33,8 @@ signoff: signoff-top
 	$(MAKE) xcheck
 
 signoff-slice: slice-final slice-views
-	signoff run signoff/ldec_slice.toml -j 8
+	signoff run signoff/ldec_slice.toml -j 8 --record
 
 signoff-top: signoff-slice
 	$(MAKE) top-final
-	signoff run signoff/ldec_top.toml -j 8
+	signoff run signoff/ldec_top.toml -j 8 --record
