@@ -146,3 +146,12 @@ cells, taps and macros over the core.
      - not finished
      - 5,899
      - 81.6%
+   * - `top-route-5 <ldec_top_north_ports.rst>`_
+     - routed, repaired, GDS; sign-off electrical, lvs, slack, routing
+     - +75.0 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 5 edges
+     - 0 (router)
+     - 5,814
+     - 81.5%

@@ -122,3 +122,10 @@ measure-pipeline:
 		if [ $$status -ne 0 ] && ! grep -q '^FAIL' $(MEASURE)/latency/run.log; then \
 			echo "FAIL latency_tb: stopped with status $$status, see $(MEASURE)/latency/run.log"; fi; \
 		exit $$status
+
+# The small layout pictures that the README and doc/ show, made from each
+# level's final picture (make doc-pictures, then commit them).
+.PHONY: doc-pictures
+doc-pictures:
+	convert $(BUILD)/ldec_top/final.png -resize 800x -colors 64 -strip $(ROOT)/doc/layout.png
+	convert $(BUILD)/ldec_slice/final/ldec_slice.png -resize 600x -colors 64 -strip $(ROOT)/doc/slice_layout.png
