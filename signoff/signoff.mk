@@ -27,10 +27,14 @@ ci-early: slice-views
 # Every level from a clean checkout to GDS, the whole sign-off of each, one
 # at a time and the slice first, because the top's levels check and its
 # drop analysis read the slice's run, then the project's own scripts.
+# The own scripts all run even when one fails (measure fails on the slice's
+# utilization, a listed miss), and make signoff fails if any did.
 signoff: signoff-top
-	$(MAKE) measure
-	$(MAKE) scan-sim
-	$(MAKE) xcheck
+	@status=0; \
+	for target in measure scan-sim xcheck; do \
+		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
 
 signoff-slice: slice-final slice-views
 	signoff run signoff/ldec_slice.toml -j 8 --record
