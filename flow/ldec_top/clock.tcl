@@ -266,18 +266,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_figures clock_SS
 
-# Every port's net but clk's is kept as it is from here on, so that each
-# port keeps the buffer that the placement gave it: setup repair removes
-# the buffers that it finds to spare, and in one run took those of
+# Every signal port's net but clk's is kept as it is from here on, so that
+# each port keeps the buffer that the placement gave it: setup repair
+# removes the buffers that it finds to spare, and in one run took those of
 # s_axil_araddr[7] and [10], which sign-off's port_buffers check asks for.
+# The supply nets stay free, since global_connect ties no cell to a kept
+# net: kept once, they left every fill cell's supply pins unconnected.
 set kept_port_nets 0
-foreach port [get_ports *] {
-    if {[get_name $port] eq "clk"} continue
-    set net [get_nets -quiet -of_objects $port]
-    if {$net ne ""} {
-        set_dont_touch $net
-        incr kept_port_nets
-    }
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] eq "clk" || [$net getSigType] ne "SIGNAL"} continue
+    $net setDoNotTouch 1
+    incr kept_port_nets
 }
 puts "clock: $kept_port_nets port nets kept"
 
