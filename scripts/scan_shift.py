@@ -422,21 +422,23 @@ def write_bench(path, module, chains, shifts, seed):
         if module.direction.get(port) == "input" and port != "clk":
             lines.append(f"    {escape(port)} = '0;")
     lines += [
-        "    test_mode = 1'b1;",
         f"    void'($urandom({seed}));",
         "",
         "    // No reset assertion reaches the clock divider, only the release of",
-        "    // the AXI4-Lite reset does. Release it once, then hold both resets",
-        "    // through the shift, so that the divider runs freely.",
+        "    // the AXI4-Lite reset does, and only with test_mode low (interface",
+        "    // specification). Release it once so, then hold both resets and",
+        "    // raise test_mode through the shift, so that the divider runs freely.",
     ]
     if "axil_rst_n" in ports:
         lines += [
+            "    test_mode = 1'b0;",
             "    repeat (8) @(negedge clk);",
             "    axil_rst_n = 1'b1;",
             "    repeat (8) @(negedge clk);",
             "    axil_rst_n = 1'b0;",
         ]
     lines += [
+        "    test_mode = 1'b1;",
         "    repeat (4) @(negedge clk);",
         "    #1;",
         "    scan_en = 1'b1;",
