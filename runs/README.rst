@@ -155,3 +155,12 @@ cells, taps and macros over the core.
      - 0 (router)
      - 5,814
      - 81.5%
+   * - `top-signoff-2 <ldec_top-signoff-2.rst>`_
+     - whole sign-off from a clean checkout, drc failed (M9.W.5)
+     - +75.0
+     - 0
+     - +11.1
+     - 5 edges
+     - 32 (M9.W.5)
+     - 5,814
+     - 81.5%
