@@ -356,6 +356,15 @@ allowed per rail (15.8 mV at 0.63 V) is shared as 1.0% inside the slice and 1.5%
 at the top, because the drops of the two levels add. SRAM power for the drop
 analysis is 1.5, 1.8 and 1.0 mW per 256x64, 64x256 and 128x64 macro.
 
+The top is fed from the chip's bumps, 16 um pads at a 48 um pitch in both
+directions for each rail: the VSS columns at 8 um from the west edge and every
+48 um after, the VDD columns 24 um east of them, and the rows at 24 um from the
+south edge and every 48 um after, which gives 144 bumps a rail on the 760.8 x
+434.2 um die. The static drop is judged with these bumps as the power sources,
+each taken as points on the rail's M9 straps under its pad. M9 is at most 2 um
+wide in the kit, so both M8 and M9 run 2 um straps of the two rails in turn,
+3 um apart.
+
 Budgets
 -------
 

@@ -52,13 +52,17 @@ foreach slice [instances_of ldec_slice] {
 }
 
 # bumps
-# One bump per rail every bump_pitch um along each of the rail's own M9
-# straps, which are found in the grid rather than from the pitch, since
-# pdngen lays the ground strap first. A bump is fed as a pad of bump_size
-# um over its strap, and sign-off gets it as five points along the strap.
-set die_height [um [[[ord::get_db_block] getDieArea] yMax]]
+# One bump per rail every bump_pitch um in x and y, the ground bumps' first
+# column at bump_offset and the supply's half a bump pitch east. A bump is
+# fed as a pad of bump_size um. Sign-off feeds a point as a square of its
+# strap's width, so it gets the bump as points 2 um apart along each of the
+# rail's straps that the pad covers (three ground straps or two supply
+# straps), which are found in the grid. A bump over no strap of its rail
+# stops the stage.
+set die_width [um [[[ord::get_db_block] getDieArea] dx]]
+set die_height [um [[[ord::get_db_block] getDieArea] dy]]
 set sources {}
-foreach net {VDD VSS} {
+foreach {net first} [list VSS $bump_offset VDD [expr {$bump_offset + $bump_pitch / 2}]] {
     set straps {}
     foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
         foreach box [$swire getWires] {
@@ -67,19 +71,28 @@ foreach net {VDD VSS} {
             }
         }
     }
-    if {![llength $straps]} {
-        error "final: no M9 strap on $net"
-    }
+    set straps [lsort -real -unique $straps]
     set out [open $build/final.bumps.$net w]
     set bumps {}
-    foreach x [lsort -real -unique $straps] {
+    for {set x $first} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
+        set under {}
+        foreach strap $straps {
+            if {abs($strap - $x) <= $bump_size / 2.0} {
+                lappend under $strap
+            }
+        }
+        if {![llength $under]} {
+            error "final: no M9 strap of $net under the bumps at x = $x"
+        }
         for {set y [expr {$bump_pitch / 2}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
             puts $out "[format %.3f $x], [format %.3f $y], $bump_size, $supply_volts"
-            set points {}
-            foreach step {-2 -1 0 1 2} {
-                lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $step * $bump_size / 4.0}]]
+            foreach strap $under {
+                set points {}
+                for {set step -4} {$step <= 4} {incr step} {
+                    lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $step * $bump_size / 8.0}]]
+                }
+                lappend bumps [join $points {, }]
             }
-            lappend bumps [join $points {, }]
         }
     }
     close $out

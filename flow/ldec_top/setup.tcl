@@ -74,16 +74,24 @@ set m6_pitch 11.7
 # therefore an 18th of the column pitch, and each slice's centre line lies
 # between a VSS and a VDD strap (see the floorplan).
 set m7_straps_per_column 18
-set m9_pitch 48.0
 # A bump feeds its strap at a few points, and M9 has 0.4 ohm a square, so
 # the current crowds there: with 1.6 um straps the slices dropped 1.9% at
 # sign-off, and 1.54% with 6.4 um straps at 24.4 mW a slice. From the
 # slices' centre lines the current then ran 10 to 14 um along M8 to the
-# nearest strap of its rail. The straps are now 16 um wide, which leaves
-# 8 um between the rails and brings their edges within about 4 um of every
-# centre line. The bumps stay on the straps' centre lines.
-set m9_width 16.0
-set m9_offset 8.0
+# nearest strap of its rail. One 16 um strap a rail every 48 um brought the
+# drop to 0.84%, but the kit allows M9 at most 2 um wide (rule M9.W.5; 32
+# markers in the second whole sign-off run), and pdngen leaves out a strap
+# that stands 1 um from another of its own net, so a rail cannot be a band
+# of narrow straps. M9 therefore runs as M8 does: 2 um straps of the two
+# rails in turn at the least spacing of wide wires (1 um, rule M9.S.8), a
+# rail every 6 um. Each rail keeps 2 um of M9 in 6, about as much metal as
+# the 16 um straps gave, and every slice's centre line lies within 3 um of
+# a strap of each rail. A ground strap lies on every ground bump column
+# and the supply bump columns lie between two supply straps (see the bumps
+# below).
+set m9_width 2.0
+set m9_pitch 6.0
+set m9_offset 2.0
 # M8 carries that current sideways to M9 and allows at most 2 um, so its
 # straps are that wide at the least spacing of wide wires (1 um). That
 # took the drop from 1.26% to 0.84% at 50 mW a slice, against a 10.8 um
@@ -184,6 +192,8 @@ foreach vt {R L} {
 # power density.
 set bump_pitch 48.0
 set bump_size 16
+# the first ground bump column; the supply's lie half a bump pitch east
+set bump_offset 8.0
 set supply_volts 0.63
 set switching_activity 0.1
 set slice_macro_mw 16.6
