@@ -225,7 +225,8 @@ module ldec_tb;
   // They change only at clk edges where s_axil_phase rises. During an
   // AXI4-Lite reset, from the third axil_clk edge after assertion up to the
   // second after release, the readies and both response valids are low. Away
-  // from a reset, no response comes without a request.
+  // from a reset, no response comes without a request. The power-up reset is
+  // judged from its end only (see power_up).
 
   bit write_outstanding = 1'b0;
   bit read_outstanding = 1'b0;
@@ -234,12 +235,13 @@ module ldec_tb;
   int quiet_from_edge = 0;
   int quiet_to_edge = 0;
   bit quiet_seen = 1'b0;
+  bit axil_power_up = 1'b0;
 
   function automatic void check_axil_outputs();
     if (!phase_checking) begin
       return;
     end
-    if (axil_now !== axil_before && !(phase_before === 1'b0 && phase_now === 1'b1)) begin
+    if (!axil_power_up && axil_now !== axil_before && !(phase_before === 1'b0 && phase_now === 1'b1)) begin
       fail($sformatf("AXI4-Lite outputs changed at a clk edge where s_axil_phase did not rise (%h to %h)",
                      axil_before, axil_now));
     end
@@ -253,6 +255,7 @@ module ldec_tb;
     end
     if (axil_reset_window && cycle > axil_quiet_until && axil_rst_n === 1'b1) begin
       axil_reset_window = 1'b0;
+      axil_power_up = 1'b0;
     end
     if (!axil_reset_window) begin
       if (axil_now.bvalid === 1'b1 && !write_outstanding) begin
@@ -1144,6 +1147,18 @@ module ldec_tb;
     stretch_until = cycle + 24;
     axil_released_once = 1'b1;
     lat_quiet_cycle = cycle;
+    // The power-up reset ends like any other AXI4-Lite reset: the AXI4-Lite
+    // logic leaves it at most 16 clk edges after the release, and until then
+    // its outputs may keep their start values, so no response is judged
+    // before the window closes. From a random start the divider and
+    // s_axil_phase are two registers that need not agree until the clear
+    // that the release brings, so inside this window the outputs are not
+    // required low, nor to change only where s_axil_phase rises.
+    axil_power_up = 1'b1;
+    axil_reset_window = 1'b1;
+    quiet_from_edge = 1 << 30;
+    quiet_to_edge = axil_edges + 2;
+    axil_quiet_until = cycle + 24;
   endtask
 
   task automatic wait_core_ready();
