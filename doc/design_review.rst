@@ -42,7 +42,7 @@ specification. The last column names the testbench run (``+test=NAME`` of
      - Counted from the clock pin, the ``s_ref_`` ready at 55% misses by 130 ps with 550 ps of insertion.
      - serious
      - Budgets count from the mean clock arrival, because the chip balances every block to one root; insertion planned at 450 ps.
-     - clock trees of the first full pass: 455 to 517 ps on flat timing, skew 61.9 ps (``make measure`` on top-route-5, doc/measurements.rst)
+     - clock trees of the first full pass: 455 to 517 ps on flat timing, skew 61.9 ps (``make measure`` on top-route-5, doc/measurements.rst); 456 to 516 ps, skew 60.5 ps on top-route-6 (runs/ldec_top_m9_straps.rst)
    * - R6
      - Skid buffers on every port bit and one stage per slice give about 20,000 top cells against 15,000.
      - moderate

@@ -164,3 +164,30 @@ cells, taps and macros over the core.
      - 32 (M9.W.5)
      - 5,814
      - 81.5%
+   * - `slice-signoff-3 <ldec_slice-signoff-3.rst>`_
+     - whole sign-off with the mended bench, PASS
+     - +99.3
+     - 0
+     - +4.3 (FF)
+     - 2 edges
+     - 0
+     - 7,828
+     - 54.2%
+   * - `top-route-6 <ldec_top_m9_straps.rst>`_
+     - routed, repaired, GDS (2 um M9); sign-off power, ir, drc
+     - +53.8 (flow)
+     - 0
+     - +34.2 (+18.0 FF, flow)
+     - 5 edges
+     - 0
+     - 5,815
+     - 81.5%
+   * - `top-signoff-3 <ldec_top-signoff-3.rst>`_
+     - whole sign-off, PASS
+     - +76.2
+     - 0
+     - +31.3 (+12.1 FF)
+     - 5 edges
+     - 0
+     - 5,815
+     - 81.5%

@@ -23,16 +23,16 @@ ldec_top,bench_sustained_rate_pct,99.9
 ldec_top,bench_window_cycles,6122
 ldec_top,bench_window_from_ns,38721.9
 ldec_top,bench_window_to_ns,46667
-ldec_top,cell_area_um2,5814.14
+ldec_top,cell_area_um2,5815.31
 ldec_top,core_area_um2,50118.3
 ldec_top,die_area_um2,330288
 ldec_top,excepted_endpoints,16
 ldec_top,exceptions,8
-ldec_top,hold_slack_ns,0.01108
+ldec_top,hold_slack_ns,0.012147
 ldec_top,max_delays_ns,11.2987
 ldec_top,period_ns,1.2987
-ldec_top,power_mw,413.012
-ldec_top,setup_slack_ns,0.075043
+ldec_top,power_mw,413.014
+ldec_top,setup_slack_ns,0.076199
 ldec_top,synth_cells,25696
 ldec_top,timed_endpoints,46386
-ldec_top,wire_length_um,1.44608e+06
+ldec_top,wire_length_um,1.44653e+06
