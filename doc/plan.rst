@@ -363,7 +363,7 @@ south edge and every 48 um after, which gives 144 bumps a rail on the 760.8 x
 434.2 um die. The static drop is judged with these bumps as the power sources,
 each taken as points on the rail's M9 straps under its pad. M9 is at most 2 um
 wide in the kit, so both M8 and M9 run 2 um straps of the two rails in turn,
-3 um apart.
+1 um apart (a strap every 3 um).
 
 Budgets
 -------

@@ -37,3 +37,13 @@ the drop rose from 0.84% to 1.05% on VDD and from 0.80% to 0.89% on VSS,
 and drc's 32 M9.W.5 markers are gone. The mutants' survivors are those of
 run 2 (a constant bit in the spine forwarding chain, and two counter bits
 of the core registers' statistics).
+
+The project's own scripts on the same layouts: ``make measure``
+(build/measure_run6.log) fails only on the slice's utilization (54.24%,
+listed in signoff/pending), with the figures of runs/ldec_top_m9_straps.rst;
+``make scan-sim`` shifts all 4 chains of the slice and all 34 of the top.
+``make xcheck`` was not run again, as neither the RTL nor its bench changed.
+In a second checkout (whose build folder held the previous
+top), ``make top-final`` at commit 1e16ab2 redid the top's stages from
+synthesis on, and the synthesized netlist, the floorplan DEF and the final
+DEF and netlist came out byte for byte equal to those of this run.
