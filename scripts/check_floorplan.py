@@ -28,7 +28,7 @@ def read_settings(path: Path) -> dict:
         match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
-    needed = ["core_width", "core_height", "core_margin", "target_utilization",
+    needed = ["core_margin", "target_utilization",
               "macro_halo", "pin_escape", "max_layer", "scan_chains"]
     missing = [name for name in needed if name not in settings]
     if missing:
@@ -83,10 +83,12 @@ def main() -> int:
     die = [float(v) / scale for v in re.search(
         r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     margin = float(settings["core_margin"])
-    core = (die[0] + margin, die[1] + margin,
-            die[0] + margin + float(settings["core_width"]), die[1] + margin + float(settings["core_height"]))
-    if abs(die[2] - core[2] - margin) > 1e-3 or abs(die[3] - core[3] - margin) > 1e-3:
-        faults.append(f"outline: die {die} does not match the settings' core and margin")
+    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    print(f"core {core_width:.3f} x {core_height:.3f} um, die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
+    for value, step, axis in ((core_width, 0.216, "width"), (core_height, MACRO_GRID_Y, "height")):
+        if abs(value / step - round(value / step)) > 1e-6:
+            faults.append(f"outline: core {axis} {value:.3f} um is not a whole number of {step} um steps")
 
     # components
     components = []

@@ -8,9 +8,11 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_floorplan import UTILIZATION_TOLERANCE, read_lef_sizes, read_settings, statements  # noqa: E402
+from check_floorplan import read_lef_sizes, read_settings, statements  # noqa: E402
 
 CHANNEL_LIMIT_UM = 12.0
+# the routed slice is sized to the target within half a point
+ROUTED_TOLERANCE = 0.005
 
 
 def newest(paths: list[Path]) -> Path | None:
@@ -47,9 +49,16 @@ def slice_utilization(def_path: Path, setup: Path, lefs: list[Path]) -> bool:
             raise ValueError(f"{name}: master {master} is in no LEF given")
         width, height = sizes[master]
         used += width * height
-    core = float(settings["core_width"]) * float(settings["core_height"])
+    scale = scale_of(text)
+    box = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not box:
+        raise ValueError(f"{def_path} has no DIEAREA")
+    x0, y0, x1, y1 = (float(value) / scale for value in box.groups())
+    margin = float(settings["core_margin"])
+    core = (x1 - x0 - 2 * margin) * (y1 - y0 - 2 * margin)
+    print(f"FIGURE slice_die_area_um2 {(x1 - x0) * (y1 - y0):.1f}")
     target = 100 * float(settings["target_utilization"])
-    tolerance = 100 * UTILIZATION_TOLERANCE
+    tolerance = 100 * ROUTED_TOLERANCE
     utilization = 100 * used / core
     print(f"slice DEF {def_path}: {used:.1f} um2 of cells, taps, buffers and macros in a core of {core:.1f} um2")
     print(f"FIGURE slice_utilization_pct {utilization:.2f}")

@@ -30,3 +30,12 @@ ir_drop_pct = 1.0
 [power]
 corner = "SS"
 macro_mw = { fakeram_256x64 = 1.5, fakeram7_64x256 = 1.8, fakeram7_128x64 = 1.0 }
+
+# Outline at the specification's 52% slice utilization, within about a
+# point: the frozen netlist places 17,016 um2 of cells, taps and macros,
+# which needs a core of 32,720 um2 (about 180.9 um square) and a die of
+# about 34,300 um2 with its 2.16 um margin.
+[[goal]]
+figure = "die_area_um2"
+min = 33600
+max = 35000

@@ -77,3 +77,9 @@ corner = "SS"
 [[goal]]
 figure = "bench_sustained_rate_pct"
 min = 85
+
+# Outline: two rows of four slices at their 52% outline, channels of at
+# most 12 um, and the spine between the rows.
+[[goal]]
+figure = "die_area_um2"
+max = 350000

@@ -10,6 +10,25 @@ read_sdc $func_sdc
 apply_wire_rc
 
 # outline
+set cell_area 0
+set macro_area 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $scan_master_map [$master getName]]} {
+        set master [[ord::get_db] findMaster [dict get $scan_master_map [$master getName]]]
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master getType] eq "BLOCK"} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area * (1 + $cell_growth) + $macro_area) / $target_utilization}]
+set core_height [expr {round(sqrt($core_area) / 2.16) * 2.16}]
+set core_width [expr {round($core_area / $core_height / 0.216) * 0.216}]
+puts [format "outline: %.1f um2 of scan cells, %.1f um2 of macros, core %.3f x %.3f um" \
+    $cell_area $macro_area $core_width $core_height]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \

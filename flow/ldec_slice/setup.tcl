@@ -47,19 +47,16 @@ set func_sdc $root/constraints/ldec_slice.func.sdc
 set synth_setup_uncertainty {clk 89}
 
 # floorplan
-# The outline follows from the first synthesis of the full RTL: 5,530 um2
-# of standard cells, 6,365 um2 once the 11,454 flops are scan flops, and
-# 6,750 um2 after placement repair, with about 500 um2 more expected for
-# the clock tree and hold. With the taps and 9,091 um2 of macros that
-# filled 52.4% of a core 177.12 um square (82 steps of the 2.16 um macro
-# grid), and the top is built on this outline. The RTL has since grown to
-# 12,678 registers, and placement now fills 53.5% and the routed block
-# 54.2%. One more grid step (179.28 um) would bring the routed block to
-# 52.9%. The runs in runs/ track the figure.
-set core_width 177.12
-set core_height 177.12
+# The floorplan sizes the core from the netlist. Cells are counted at their
+# scan masters' area and grown by cell_growth, the taps, clock tree, repair
+# and hold buffers that the routed block adds to them (slice route run 3:
+# 7,294.7 um2 of cells at the floorplan, 7,827.5 um2 routed and 96.5 um2 of
+# taps). With the macros, that area over target_utilization gives the core,
+# whose height is a whole number of 2.16 um macro grid steps and whose width
+# is a whole number of 0.216 um steps.
 set core_margin 2.16
 set target_utilization 0.52
+set cell_growth 0.0863
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25

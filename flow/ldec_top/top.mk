@@ -13,7 +13,7 @@ TOP_SLICE_LEF := $(if $(TOP_SLICE_REAL_LEF),$(TOP_SLICE_REAL_LEF),$(TOP_BUILD)/s
 TOP_SLICE_LIB := $(wildcard $(TOP_SLICE_VIEWS)/ldec_slice_SS.lib)
 TOP_SLICE_FF_LIB := $(wildcard $(TOP_SLICE_VIEWS)/ldec_slice_FF.lib)
 TOP_SLICE_GDS := $(ROOT)/build/ldec_slice/final/ldec_slice.gds
-TOP_SLICE_OUTLINE_UM ?= 181.44 181.44
+TOP_SLICE_OUTLINE_UM ?= 184.68 185.76
 
 # the top's own units and the slice's ports, which synthesis keeps as a box
 TOP_RTL := $(sort $(filter-out $(ROOT)/rtl/ldec_sram_%,$(wildcard $(ROOT)/rtl/ldec_*.sv)))
