@@ -159,3 +159,4 @@ slice-lec: $(SLICE_GLOBAL)
 # the top level, which reads the slice's views
 -include flow/ldec_top/top.mk
 -include signoff/signoff.mk
+-include eco/eco.mk
