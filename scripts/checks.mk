@@ -37,7 +37,7 @@ MEASURE_TOP_WIRES := MEASURE_SIGNAL_LAYERS="M4 M5" MEASURE_CLOCK_LAYERS="M5 M6"
 # brackets, as the slices' generate names do, so the timer runs flat
 # timing. Only FIGURE, PASS, FAIL and the lines that name the data are
 # shown; the log keeps the rest.
-MEASURE_SHOWN := ^(FIGURE|PASS|FAIL|Error|data:|clocks:|parasitics:|note:|worst|split|earliest|latest|divider)
+MEASURE_SHOWN := ^(FIGURE|PASS|FAIL|Error|data:|clocks:|parasitics:|note:|worst|split|earliest|latest|divider|placement)
 
 # $(call measure_timing,SCRIPT,LOG,VARIABLES)
 measure_timing = mkdir -p $(dir $(2)) && { env LDEC_ROOT=$(ROOT) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -52,7 +52,8 @@ verilate = mkdir -p $(3) && verilator --binary --timing -Wno-fatal -j $(MEASURE_
 	-f $(1) --top $(2) -Mdir $(3) > $(3)/build.log 2>&1 \
 	|| { tail -20 $(3)/build.log; echo "FAIL $(2): does not build, see $(3)/build.log"; exit 1; }
 
-.PHONY: measure measure-data measure-flat measure-clock measure-slvt measure-floorplan measure-pipeline
+.PHONY: measure measure-data measure-flat measure-placements measure-clock measure-slvt measure-floorplan \
+	measure-pipeline
 
 measure:
 	@status=0; \
@@ -83,13 +84,93 @@ MEASURE_DATA := $(MEASURE_SLICE)/data.tcl $(MEASURE_TOP)/data.tcl
 # setup and hold, flat, in both modes at both corners
 MEASURE_VIEWS := func_SS func_FF shift_SS shift_FF
 
-# two sessions side by side, each with its own output kept together
+# two sessions side by side, each with its own output kept together, and
+# the slice instances' table from all four
 measure-flat: $(MEASURE_DATA)
-	@$(MAKE) --no-print-directory -k -j2 --output-sync=target $(addprefix measure-flat-,$(MEASURE_VIEWS))
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target $(addprefix measure-flat-,$(MEASURE_VIEWS)) || status=1; \
+	$(MAKE) --no-print-directory measure-placements || status=1; \
+	exit $$status
 
+# The corner follows the last underscore of a view, so that a mode name
+# can hold one.
 measure-flat-%: $(MEASURE_DATA)
 	@$(call measure_timing,scripts/flat_timing.tcl,$(MEASURE)/flat_$*.log,\
-		MEASURE_MODE=$(word 1,$(subst _, ,$*)) MEASURE_CORNER=$(word 2,$(subst _, ,$*)))
+		MEASURE_MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) MEASURE_CORNER=$(lastword $(subst _, ,$*)))
+
+# Worst slack of each slice instance, inside it and across its boundary,
+# from the placement figures of the sessions' logs: a row for each mode and
+# instance, a column for each kind and corner. An entry that no log holds
+# fails, and so does a negative one. An instance without paths of a kind
+# shows none.
+MEASURE_PLACEMENTS := $(MEASURE)/placements.rpt
+
+measure-placements:
+	@mkdir -p $(MEASURE)
+	@awk -v views="$(MEASURE_VIEWS)" -v folder=$(MEASURE) 'BEGIN { \
+		view_count = split(views, view, " "); \
+		for (v = 1; v <= view_count; v++) { \
+			corner = view[v]; \
+			sub(/.*_/, "", corner); \
+			mode = substr(view[v], 1, length(view[v]) - length(corner) - 1); \
+			if (!(mode in known_mode)) { known_mode[mode] = 1; modes[++mode_count] = mode; } \
+			if (!(corner in known_corner)) { known_corner[corner] = 1; corners[++corner_count] = corner; } \
+			measured[mode, corner] = 1; \
+			file = folder "/flat_" view[v] ".log"; \
+			figures = 0; \
+			while ((getline line < file) > 0) { \
+				if (split(line, field, " ") != 8 || field[1] != "FIGURE" || field[2] != "placement") continue; \
+				if (field[4] != mode || field[5] != corner) continue; \
+				if (!(field[3] in known_instance)) { known_instance[field[3]] = 1; instances[++instance_count] = field[3]; } \
+				check[corner] = field[7]; \
+				sub(/_ps$$/, "", check[corner]); \
+				value[mode, field[3], field[6], corner] = field[8]; \
+				figures++; \
+			} \
+			close(file); \
+			if (!figures) failures[++failure_count] = "no placement figures in " file; \
+		} \
+		title = ""; \
+		for (c = 1; c <= corner_count; c++) \
+			title = title (c > 1 ? ", " : "") (corners[c] in check ? check[corners[c]] : "no figures") " at " corners[c]; \
+		print "Worst slack of each slice instance (ps), " title; \
+		print ""; \
+		header = sprintf("%-8s %-32s", "mode", "instance"); \
+		for (k = 1; k <= 2; k++) \
+			for (c = 1; c <= corner_count; c++) \
+				header = header sprintf(" %15s", (k == 1 ? "inside " : "boundary ") \
+					(corners[c] in check ? check[corners[c]] : corners[c])); \
+		print header; \
+		for (m = 1; m <= mode_count; m++) { \
+			for (i = 1; i <= instance_count; i++) { \
+				row = sprintf("%-8s %-32s", modes[m], instances[i]); \
+				for (k = 1; k <= 2; k++) { \
+					kind = (k == 1 ? "inside" : "boundary"); \
+					for (c = 1; c <= corner_count; c++) { \
+						entry = "-"; \
+						if ((modes[m], corners[c]) in measured) { \
+							entries++; \
+							entry = "missing"; \
+							if ((modes[m], instances[i], kind, corners[c]) in value) \
+								entry = value[modes[m], instances[i], kind, corners[c]]; \
+							name = modes[m] " " instances[i] " " kind " at " corners[c]; \
+							if (entry == "missing") failures[++failure_count] = name ": no figure"; \
+							else if (entry == "none") empty++; \
+							else if (entry !~ /^-?[0-9]+(\.[0-9]+)?$$/) failures[++failure_count] = name ": " entry " is no slack"; \
+							else if (entry + 0 < 0) failures[++failure_count] = name ": " entry " ps, limit >= 0"; \
+						} \
+						row = row sprintf(" %15s", entry); \
+					} \
+				} \
+				print row; \
+			} \
+		} \
+		print ""; \
+		for (f = 1; f <= failure_count; f++) print "FAIL placements, " failures[f]; \
+		if (failure_count) { print "FAIL placements: " failure_count " faults, " entries + 0 " entries"; exit 1; } \
+		print "PASS placements: " entries " entries, none negative" (empty ? ", " empty " without paths" : ""); \
+	}' > $(MEASURE_PLACEMENTS); \
+	status=$$?; cat $(MEASURE_PLACEMENTS); exit $$status
 
 # insertion delay and skew at SS
 measure-clock: $(MEASURE_DATA)

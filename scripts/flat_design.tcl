@@ -53,8 +53,8 @@ read_verilog [dict get $slice netlist]
 read_verilog [dict get $top netlist]
 link_design ldec_top
 
-# the eight slices, by the generate names of the top
-set slices [lsort [lmap cell [get_cells -hierarchical *u_slice] { get_full_name $cell }]]
+# the eight slices, by their master
+set slices [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == ldec_slice" *] { get_full_name $cell }]]
 if {[llength $slices] != 8} {
     error "found [llength $slices] slice instances, not 8: $slices"
 }

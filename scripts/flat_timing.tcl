@@ -1,5 +1,6 @@
-# Setup and hold of the flat design in one mode at one corner, and the
-# worst paths across the slice boundary
+# Setup and hold of the flat design in one mode at one corner, the worst
+# paths across the slice boundary, and the worst slack of each slice
+# instance
 
 source [file dirname [info script]]/flat_design.tcl
 
@@ -70,6 +71,93 @@ report_checks -path_delay max -group_path_count 20 -format end -digits 1 > $repo
 report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $reports/$tag.hold.rpt
 report_checks -path_delay max -format full_clock_expanded -digits 1 > $reports/$tag.worst_setup.rpt
 report_checks -path_delay min -format full_clock_expanded -digits 1 > $reports/$tag.worst_hold.rpt
+
+# Worst slack of each slice instance, inside it and across its boundary,
+# setup at SS and hold at FF. Each slice's cells start a path group of its
+# own, so that every endpoint keeps its worst path from each slice and from
+# the rest of the design apart, and the endpoints of all groups are then
+# sorted by the instance that their paths start and end in.
+set placement_start [clock seconds]
+switch $corner {
+    SS { set check setup; set side max }
+    FF { set check hold; set side min }
+    default { error "no placement check at corner $corner" }
+}
+
+set cells [get_cells -hierarchical *]
+set names [lmap cell $cells { get_full_name $cell }]
+# The instance names hold brackets, which a glob pattern reads as a set of
+# characters, so they are escaped.
+set group 0
+foreach instance $slices {
+    set pattern [string map {\\ \\\\ * \\* ? \\? [ \\[ ] \\]} $instance]/*
+    group_path -name placement_[incr group] \
+        -from [lmap index [lsearch -all -glob $names $pattern] { lindex $cells $index }]
+}
+
+proc slice_of {pin} {
+    set name [get_full_name $pin]
+    foreach instance $::slices {
+        if {[string equal -length [string length $instance/] $instance/ $name]} {
+            return $instance
+        }
+    }
+    return ""
+}
+
+set ends [find_timing_paths -path_delay $side -group_path_count [expr {[sta::endpoint_count] + 1}] \
+    -endpoint_path_count 1]
+foreach end $ends {
+    set slack [get_property $end slack]
+    set from [slice_of [get_property $end startpoint]]
+    set to [slice_of [get_property $end endpoint]]
+    if {$from ne "" && $from eq $to} {
+        set kinds [list $from inside]
+    } else {
+        set kinds {}
+        if {$from ne ""} {
+            lappend kinds $from boundary
+        }
+        if {$to ne ""} {
+            lappend kinds $to boundary
+        }
+    }
+    foreach {instance kind} $kinds {
+        if {![info exists placement_slack($instance,$kind)] || $slack < $placement_slack($instance,$kind)} {
+            set placement_slack($instance,$kind) $slack
+            set placement_path($instance,$kind) $end
+        }
+    }
+}
+
+# An instance without a path of a kind shows none, never a slack.
+set out [open $reports/$tag.placements.rpt w]
+puts $out "# worst $check slack (ps) of each slice instance, $mode mode at $corner"
+set table {}
+foreach instance $slices {
+    set row [list $instance]
+    foreach kind {inside boundary} {
+        if {[info exists placement_slack($instance,$kind)]} {
+            set value [format %.1f $placement_slack($instance,$kind)]
+            set end $placement_path($instance,$kind)
+            puts $out [format "%-32s %-8s %10s %s -> %s" $instance $kind $value \
+                [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+        } else {
+            set value none
+            puts $out [format "%-32s %-8s %10s no constrained path" $instance $kind $value]
+        }
+        figure "placement $instance $mode $corner $kind ${check}_ps" $value
+        lappend row $value
+    }
+    lappend table $row
+}
+close $out
+
+puts [format "placement %-32s %10s %10s" "$mode $corner $check (ps)" inside boundary]
+foreach row $table {
+    puts [format "placement %-32s %10s %10s" {*}$row]
+}
+puts "note: [expr {[clock seconds] - $placement_start}] s for the placement figures, [llength $ends] paths sorted"
 
 puts "note: [expr {[clock seconds] - $start}] s in the timer"
 if {!$passed} {
