@@ -31,3 +31,4 @@ rtl/slice_rans_lane.sv
 rtl/slice_ref_cache.sv
 rtl/slice_scale_quant.sv
 tb/ldec_tb.sv
+tb/ldec_spine_check.sv

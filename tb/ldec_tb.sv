@@ -370,7 +370,7 @@ module ldec_tb;
   int lat_last_cycle [8];
   int lat_cycles [$];
   real lat_times [$];
-  int symbols_since_reset = 0;
+  int symbols_expected = 0;
   int last_progress = 0;
   bit job_active = 1'b0;
   int chunk_lane = -1;
@@ -780,7 +780,6 @@ module ldec_tb;
     lat_got_all = lat_got_all + 1;
     lat_cycles.push_back(cycle);
     lat_times.push_back($realtime);
-    symbols_since_reset = symbols_since_reset + 32;
     last_progress = cycle;
   endtask
 
@@ -836,6 +835,8 @@ module ldec_tb;
   int axil_busy = 0;
   bit axil_random = 1'b0;
   int axil_launch_cycle = -1;
+  int axil_accept_cycle = -1;
+  int axil_address_cycle = -1;
   int axil_aborted = 0;
 
   task automatic axil_wait_edge();
@@ -868,6 +869,7 @@ module ldec_tb;
     bit b_open;
     bit ar_open;
     bit r_open;
+    bit accepted;
     int aw_wait;
     int w_wait;
     int ar_wait;
@@ -884,6 +886,7 @@ module ldec_tb;
     b_open = do_write;
     ar_open = do_read;
     r_open = do_read;
+    accepted = 1'b0;
     aw_wait = axil_random ? $urandom_range(2, 0) : 0;
     w_wait = axil_random ? $urandom_range(2, 0) : 0;
     ar_wait = axil_random ? $urandom_range(2, 0) : 0;
@@ -921,6 +924,10 @@ module ldec_tb;
       if (s_axil_wvalid && axil_before.wready === 1'b1) begin
         w_open = 1'b0;
       end
+      if (do_write && !aw_open && !w_open && !accepted) begin
+        accepted = 1'b1;
+        axil_accept_cycle = cycle;
+      end
       if (s_axil_bready && axil_before.bvalid === 1'b1) begin
         b_open = 1'b0;
         write_resp = axil_before.bresp;
@@ -928,6 +935,7 @@ module ldec_tb;
       end
       if (s_axil_arvalid && axil_before.arready === 1'b1) begin
         ar_open = 1'b0;
+        axil_address_cycle = cycle;
       end
       if (s_axil_rready && axil_before.rvalid === 1'b1) begin
         r_open = 1'b0;
@@ -1026,6 +1034,7 @@ module ldec_tb;
   int core_reset_cycle = -1;
   int cycles_low = 0;
   int cycles_high = 0;
+  logic [31:0] cycles_read = '0;
 
   task automatic stop_inputs();
     mv_on = 1'b0;
@@ -1051,9 +1060,10 @@ module ldec_tb;
     ready_fail_reported = 1'b0;
     tready_required = 1'b0;
     lat_mode = LAT_DRAIN;
-    symbols_since_reset = 0;
+    symbols_expected = 0;
     cycles_low = 0;
     cycles_high = 0;
+    cycles_read = '0;
   endtask
 
   task automatic release_core_reset();
@@ -1217,6 +1227,7 @@ module ldec_tb;
     power_up(10);
     check_id();
     wait_core_ready();
+    check_counters_cleared("after the core reset");
     load_case(pick_case(default_case));
     load_tables();
     enable_core();
@@ -1224,7 +1235,7 @@ module ldec_tb;
 
   // Jobs
 
-  int job_launch_cycle = 0;
+  int job_accept_cycle = 0;
   int job_start_cycle = 0;
 
   task automatic start_job();
@@ -1235,7 +1246,7 @@ module ldec_tb;
     end
     lat_mode = LAT_CHECK;
     reg_write(REG_JOB_START, {24'd0, mask}, OKAY);
-    job_launch_cycle = axil_launch_cycle;
+    job_accept_cycle = axil_accept_cycle;
     job_start_cycle = cycle;
     mv_on = 1'b1;
     hyp_on = 1'b1;
@@ -1265,26 +1276,42 @@ module ldec_tb;
     end
   endtask
 
+  // Address cycles of the last STATUS read that showed a slice busy, and of
+  // the first read after it that showed every slice idle
+  int busy_read = -1;
+  int idle_read = -1;
+
+  function automatic void note_busy(input logic [31:0] status);
+    if (status[15:8] !== 8'd0) begin
+      busy_read = axil_address_cycle;
+      idle_read = -1;
+    end else if (idle_read < 0) begin
+      idle_read = axil_address_cycle;
+    end
+  endfunction
+
   task automatic finish_job(input logic [31:0] extra_error);
     logic [31:0] status;
-    logic [31:0] value;
     int got_before [8];
     int polls;
-    int idle_cycle;
+    busy_read = -1;
+    idle_read = -1;
     while (lat_got_all < lat_expected) begin
       got_before = lat_got;
       reg_read(REG_STATUS, status);
       check_status_in_job(status, got_before);
+      note_busy(status);
     end
     polls = 0;
-    do begin
+    while (idle_read < 0 && polls < 100) begin
       reg_read(REG_STATUS, status);
       polls = polls + 1;
-    end while (status[15:8] !== 8'd0 && polls < 100);
-    if (status[15:8] !== 8'd0) begin
-      fail($sformatf("slices 0x%02h still busy after their last latent beat", status[15:8]));
+      note_busy(status);
     end
-    idle_cycle = cycle;
+    if (idle_read < 0) begin
+      fail($sformatf("slices 0x%02h still busy after their last latent beat", status[15:8]));
+      idle_read = axil_address_cycle;
+    end
     job_active = 1'b0;
     $display("%t BENCH job of case %s ended: %0d latent beats checked, %0d cycles from JOB_START to the last beat",
              $realtime, case_name, lat_got_all, lat_last_cycle_all() - job_start_cycle);
@@ -1322,16 +1349,49 @@ module ldec_tb;
                  $sformatf("SLICE_STS[%0d] after the job", s));
     end
 
-    // counters
-    cycles_low = cycles_low + lat_last_cycle_all() - job_start_cycle;
-    cycles_high = cycles_high + idle_cycle - job_launch_cycle;
-    reg_expect(REG_SYMBOLS, symbols_since_reset, 32'hFFFF_FFFF, "SYMBOLS");
-    reg_read(REG_CYCLES, value);
-    if (int'(value) < cycles_low - 64 || int'(value) > cycles_high + 64) begin
-      fail($sformatf("CYCLES reads %0d, expected %0d to %0d", value, cycles_low, cycles_high));
-    end
-
+    check_job_counters();
     clear_flags();
+  endtask
+
+  // Status counters
+  //
+  // A STATUS read shows the busy flags of the cycle in which its address was
+  // taken, and CYCLES starts counting START_DELAY cycles after JOB_START is
+  // accepted, once the command has reached the core. Each job's share of CYCLES
+  // is therefore bounded by the last read that showed a slice busy and the
+  // first that showed all idle.
+
+  localparam int START_DELAY = 3;
+
+  task automatic check_counters_cleared(input string when);
+    reg_expect(REG_SYMBOLS, 32'h0, 32'hFFFF_FFFF, {"SYMBOLS ", when});
+    reg_expect(REG_CYCLES, 32'h0, 32'hFFFF_FFFF, {"CYCLES ", when});
+  endtask
+
+  task automatic check_job_counters();
+    logic [31:0] value;
+    int job_low;
+    int job_high;
+    int job_cycles;
+    symbols_expected = symbols_expected + 32 * lat_expected;
+    reg_expect(REG_SYMBOLS, symbols_expected, 32'hFFFF_FFFF, "SYMBOLS after the job");
+    if (busy_read < 0) begin
+      fail("no STATUS read showed a slice busy in the job, so CYCLES has no lower bound");
+    end
+    job_low = (busy_read < 0) ? 0 : busy_read + 1 - (job_accept_cycle + START_DELAY);
+    job_high = idle_read - (job_accept_cycle + START_DELAY);
+    cycles_low = cycles_low + job_low;
+    cycles_high = cycles_high + job_high;
+    reg_read(REG_CYCLES, value);
+    job_cycles = int'(value - cycles_read);
+    $display("%t BENCH CYCLES %0d, %0d for the job, which the STATUS reads bound to %0d to %0d", $realtime, value,
+             job_cycles, job_low, job_high);
+    if (job_cycles < job_low || job_cycles > job_high || int'(value) < cycles_low || int'(value) > cycles_high)
+    begin
+      fail($sformatf("CYCLES reads %0d (%0d for the job), expected %0d to %0d (%0d to %0d for the job)", value,
+                     job_cycles, cycles_low, cycles_high, job_low, job_high));
+    end
+    cycles_read = value;
   endtask
 
   function automatic int lat_last_cycle_all();
@@ -1493,8 +1553,7 @@ module ldec_tb;
   task automatic check_core_cleared();
     reg_expect(REG_STATUS, 32'h0, 32'hFF03, "STATUS after the core reset");
     reg_expect(REG_ERROR, 32'h0, 32'h7, "core flags of ERROR after the core reset");
-    reg_expect(REG_SYMBOLS, 32'h0, 32'hFFFF_FFFF, "SYMBOLS after the core reset");
-    reg_expect(REG_CYCLES, 32'h0, 32'hFFFF_FFFF, "CYCLES after the core reset");
+    check_counters_cleared("after the core reset");
     for (int s = 0; s < 8; s++) begin
       reg_expect(REG_SLICE_STS + 12'(4 * s), 32'h0, 32'h1F, $sformatf("SLICE_STS[%0d] after the core reset", s));
     end
@@ -1676,6 +1735,7 @@ module ldec_tb;
     reg_expect(REG_JOB_ROWS, value, 32'hFF, "JOB_ROWS written after both resets");
     wait_core_ready();
     reg_expect(REG_STATUS, 32'h0, 32'hFF03, "STATUS after both resets");
+    check_counters_cleared("after both resets");
   endtask
 
   task automatic run_reset_both();
@@ -1750,6 +1810,7 @@ module ldec_tb;
     power_up(10);
     check_id();
     wait_core_ready();
+    check_counters_cleared("after the core reset");
     load_case(pick_case("r10"));
 
     // register map
@@ -1900,6 +1961,7 @@ module ldec_tb;
     for (int i = 0; i < 2; i++) begin
       core_reset_pulse(4);
       wait_core_ready();
+      check_counters_cleared("after the core reset");
       load_case(i == 0 ? "corrupt" : "truncated");
       load_tables();
       enable_core();
