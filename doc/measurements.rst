@@ -25,6 +25,10 @@ run names the data that it read.
      - WNS at least 0
      - ``measure-flat``
      - ``scripts/flat_timing.tcl``
+   * - worst setup at SS and hold at FF of each slice instance, inside it and across its boundary, func and shift
+     - at least 0 in every entry
+     - ``measure-flat`` (``placements.rpt``)
+     - ``scripts/flat_timing.tcl``
    * - insertion delay of clk to slice flops (min, mean, max)
      - 595 ps at SS
      - ``measure-clock``
@@ -42,7 +46,7 @@ run names the data that it read.
      - ``measure-slvt``
      - ``scripts/slvt_share.py``
    * - slice utilization
-     - 52%, within 2 points
+     - 52%, within half a point, routed
      - ``measure-floorplan``
      - ``scripts/floorplan_figures.py``
    * - widest channel between slices
@@ -69,6 +73,16 @@ clock arrival over the flops of both levels, as they will on the chip. A
 name in a parasitics file that the netlist lacks fails the run, because its
 net would then be only partly annotated. These sessions run in the open
 timer (see tools/README.rst).
+
+One slice master serves all eight placements, so flat timing also sorts
+every endpoint's worst path by the slice instance in which it starts and
+ends. A path inside one instance counts as inside, and a path with one end in
+an instance and the other outside it (a port, the spine or another slice)
+counts for that instance's boundary. Each SS session gives setup and each FF
+session hold, as ``FIGURE placement INSTANCE MODE CORNER KIND CHECK VALUE``
+lines, and ``measure-placements`` gathers them into one table with a row
+for each mode and instance. A missing or negative entry fails it, and an
+instance without paths of a kind shows ``none``.
 
 The latency of a flop is the late arrival of the rising clock edge at its
 clock pin at SS, with the 5% derate, counted from the clk port. Skew is the

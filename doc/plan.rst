@@ -303,11 +303,19 @@ aside, and is 52%. The trial synthesis gave 38,960 cells and 6,100 um2 of
 standard cells per slice, well above the first estimate of 26,000 cells and
 4,100 um2, because the queues that flow control and throughput need hold
 about 7,000 registers (runs/trial-synthesis-lanes.rst). With about 22% more
-area for scan, the tree, taps and repair, the slice needs
-(9,091 + 7,400) / 0.52 = 31,700 um2 of core, so the core is 177.12 um square
-(on the 2.16 um macro grid) and the die 181.44 um square. The top then is
-760.8 x 434.2 um: four slices and three 11.7 um channels across, two slices
-and the 70.2 um spine high.
+area for scan, the tree, taps and repair, the slice first needed
+(9,091 + 7,400) / 0.52 = 31,700 um2 of core.
+
+The floorplan now sizes the core from the frozen netlist itself. It counts
+the cells at their scan masters' area (7,294.7 um2), adds the 8.63% that taps,
+the clock tree, repair and hold buffers added on the earlier outline, and adds
+the macros. Over 52% that asks for 32,720 um2. The height is rounded to the
+2.16 um macro grid and the width to 0.216 um, which gives a core of
+180.36 x 181.44 um and a die of 184.68 x 185.76 um (34,306 um2). The routed
+slice then reads 52.07% (17,041 um2 of cells, taps, buffers and macros). The
+earlier 177.12 um square core read 54.2% once the RTL had grown to 12,678
+registers. The top is 774.6 x 442.8 um (342,983 um2): four slices and three
+11.88 um channels across, two slices and the 70.2 um spine high.
 
 .. list-table:: Planned size, corrected by the trial synthesis
    :header-rows: 1
@@ -359,8 +367,8 @@ analysis is 1.5, 1.8 and 1.0 mW per 256x64, 64x256 and 128x64 macro.
 The top is fed from the chip's bumps, 16 um pads at a 48 um pitch in both
 directions for each rail: the VSS columns at 8 um from the west edge and every
 48 um after, the VDD columns 24 um east of them, and the rows at 24 um from the
-south edge and every 48 um after, which gives 144 bumps a rail on the 760.8 x
-434.2 um die. The static drop is judged with these bumps as the power sources,
+south edge and every 48 um after, which gives 144 bumps a rail on the 774.6 x
+442.8 um die. The static drop is judged with these bumps as the power sources,
 each taken as points on the rail's M9 straps under its pad. M9 is at most 2 um
 wide in the kit, so both M8 and M9 run 2 um straps of the two rails in turn,
 1 um apart (a strap every 3 um).
