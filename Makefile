@@ -160,3 +160,4 @@ slice-lec: $(SLICE_GLOBAL)
 -include flow/ldec_top/top.mk
 -include signoff/signoff.mk
 -include eco/eco.mk
+include scripts/handoff.mk
