@@ -3,8 +3,8 @@ ldec_slice,bench_cycles,8220
 ldec_slice,bench_lat_occupancy_pct,50
 ldec_slice,bench_sustained_rate_pct,99.9
 ldec_slice,bench_window_cycles,6122
-ldec_slice,bench_window_from_ns,38721.9
-ldec_slice,bench_window_to_ns,46667
+ldec_slice,bench_window_from_ns,38737.5
+ldec_slice,bench_window_to_ns,46682.6
 ldec_slice,cell_area_um2,7841.08
 ldec_slice,core_area_um2,32724.5
 ldec_slice,die_area_um2,34306.2
@@ -12,7 +12,7 @@ ldec_slice,excepted_endpoints,0
 ldec_slice,exceptions,4
 ldec_slice,hold_slack_ns,0.005152
 ldec_slice,period_ns,1.2987
-ldec_slice,power_mw,50.2023
+ldec_slice,power_mw,50.2032
 ldec_slice,setup_slack_ns,0.098198
 ldec_slice,synth_cells,38806
 ldec_slice,timed_endpoints,53714
@@ -21,18 +21,18 @@ ldec_top,bench_cycles,8220
 ldec_top,bench_lat_occupancy_pct,50
 ldec_top,bench_sustained_rate_pct,99.9
 ldec_top,bench_window_cycles,6122
-ldec_top,bench_window_from_ns,38721.9
-ldec_top,bench_window_to_ns,46667
-ldec_top,cell_area_um2,5815.31
-ldec_top,core_area_um2,50118.3
-ldec_top,die_area_um2,330288
+ldec_top,bench_window_from_ns,38737.5
+ldec_top,bench_window_to_ns,46682.6
+ldec_top,cell_area_um2,5843.1
+ldec_top,core_area_um2,51029.1
+ldec_top,die_area_um2,342982
 ldec_top,excepted_endpoints,16
 ldec_top,exceptions,8
-ldec_top,hold_slack_ns,0.012147
+ldec_top,hold_slack_ns,0.01274
 ldec_top,max_delays_ns,11.2987
 ldec_top,period_ns,1.2987
-ldec_top,power_mw,413.014
-ldec_top,setup_slack_ns,0.076199
-ldec_top,synth_cells,25696
+ldec_top,power_mw,413.566
+ldec_top,setup_slack_ns,0.169482
+ldec_top,synth_cells,25752
 ldec_top,timed_endpoints,46386
-ldec_top,wire_length_um,1.44653e+06
+ldec_top,wire_length_um,1.46155e+06
