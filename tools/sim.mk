@@ -54,6 +54,16 @@ scan-sim-top:
 	test -n "$(TOP_SCAN_NETLIST)" -a -n "$(SLICE_SCAN_NETLIST)" || { echo "scan: no stitched netlist of ldec_top"; exit 1; }
 	$(call scan_shift,$(SIM_BUILD)/scan_top,ldec_top,$(TOP_SCAN_NETLIST) $(SLICE_SCAN_NETLIST))
 
+# the 800 MHz revision's netlists, whose delay cells sit on scan links
+ECO_SCAN_SLICE := $(BUILD)/eco/ldec_slice/final/ldec_slice.v
+ECO_SCAN_TOP := $(BUILD)/eco/ldec_top/final/ldec_top.v
+
+.PHONY: scan-sim-eco800
+scan-sim-eco800:
+	test -s $(ECO_SCAN_SLICE) -a -s $(ECO_SCAN_TOP) || { echo "scan: the revision has no netlists"; exit 1; }
+	$(call scan_shift,$(SIM_BUILD)/scan_eco800_slice,ldec_slice,$(ECO_SCAN_SLICE))
+	$(call scan_shift,$(SIM_BUILD)/scan_eco800_top,ldec_top,$(ECO_SCAN_TOP) $(ECO_SCAN_SLICE))
+
 # The check on a copy of the slice with one link of chain 2 opened must fail
 scan-sim-cut:
 	mkdir -p $(SIM_BUILD)/scan_cut
