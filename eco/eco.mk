@@ -196,7 +196,18 @@ $(ECO_TOP_FINAL): $(ECO_TOP_ROUND$(ECO_TOP_LAST))
 	rm -rf $(ECO_TOP_FINAL_DIR) && mkdir -p $(ECO_TOP_FINAL_DIR)
 	cp $(foreach suffix,odb def v spef gds,$(ECO_TOP)/round$(ECO_TOP_LAST)/ldec_top.$(suffix)) \
 		$(ECO_TOP_FINAL_DIR)/
+	$(call eco_same_def,$(ECO_TOP_FROZEN_DEF),$(ECO_TOP_FINAL_DIR)/ldec_top.def) > $(ECO_TOP_FINAL_DIR)/frozen.rpt
+	cat $(ECO_TOP_FINAL_DIR)/frozen.rpt
 	touch $@
+
+# Sign-off's frozen check stops on a revision whose DEF equals the frozen
+# one, as a level without edits has (signoff/pending). For such a level
+# this comparison stands in: equal DEFs leave logic, ports, pins, outline
+# and clock tree as they were. A DEF that differs is judged by sign-off.
+# $(call eco_same_def,FROZEN,REVISION)
+eco_same_def = test -s $(1) -a -s $(2) || { echo "FAIL frozen: $(1) or $(2) is missing"; exit 1; }; \
+	if cmp -s $(1) $(2); then echo "PASS frozen: $(2) equals $(1), sha256 $$(sha256sum < $(2) | cut -c1-16)"; \
+	else echo "note: $(2) differs from $(1), so sign-off's frozen check judges it"; fi
 
 ECO_TOP_LEC := $(ECO_TOP)/lec/stamp.lec.$(call content_hash,tools/eco_tools.mk,$(ECO_TOP_ROUND$(ECO_TOP_LAST)_HASH))
 $(ECO_TOP_LEC): private THREADS := $(ECO_THREADS)

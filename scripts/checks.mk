@@ -2,31 +2,53 @@
 # across the hierarchy, insertion delay and skew, SLVT share, slice
 # utilization and channels, and the pipeline latency of a slice
 
-MEASURE := $(BUILD)/measure
+# The base is measured at 770 MHz from its own sign-off runs and layouts,
+# and the 800 MHz revision (make measure REVISION=eco800, or make
+# measure-eco800) from the revision's, in a folder of its own.
+REVISION ?= base
 MEASURE_THREADS := 4
+ifeq ($(REVISION),eco800)
+MEASURE := $(BUILD)/measure_eco800
+MEASURE_FUNC := func_800
+MEASURE_SLICE_RUN := $(BUILD)/signoff/ldec_slice_eco
+MEASURE_TOP_RUN := $(BUILD)/signoff/ldec_top_eco
+MEASURE_SLICE_DEF := $(BUILD)/eco/ldec_slice/final/ldec_slice.def
+MEASURE_TOP_DEF := $(BUILD)/eco/ldec_top/final/ldec_top.def
+MEASURE_SLICE_LEF := $(BUILD)/eco/ldec_slice/views/ldec_slice.lef
+MEASURE_SLICE_LAYOUTS := final=$(BUILD)/eco/ldec_slice/final/ldec_slice.odb=$(BUILD)/eco/ldec_slice/final/ldec_slice.spef
+MEASURE_TOP_LAYOUTS := final=$(BUILD)/eco/ldec_top/final/ldec_top.odb=$(BUILD)/eco/ldec_top/final/ldec_top.spef
+else ifeq ($(REVISION),base)
+MEASURE := $(BUILD)/measure
+MEASURE_FUNC := func
+MEASURE_SLICE_RUN := $(BUILD)/signoff/ldec_slice
+MEASURE_TOP_RUN := $(BUILD)/signoff/ldec_top
+MEASURE_SLICE_DEF := $(BUILD)/ldec_slice/final/ldec_slice.def \
+	$(foreach stage,route cts place,$(BUILD)/ldec_slice/layout/$(stage).def)
+MEASURE_TOP_DEF := $(BUILD)/ldec_top/final/ldec_top.def \
+	$(foreach stage,route cts place,$(BUILD)/ldec_top/$(stage).def)
+MEASURE_SLICE_LEF := $(BUILD)/ldec_slice/views/ldec_slice.lef
+MEASURE_SLICE_LAYOUTS := route=$(BUILD)/ldec_slice/layout/route.odb=$(BUILD)/ldec_slice/final/ldec_slice.spef \
+	cts=$(BUILD)/ldec_slice/layout/cts.odb \
+	place=$(BUILD)/ldec_slice/layout/place.odb
+MEASURE_TOP_LAYOUTS := final=$(BUILD)/ldec_top/final/ldec_top.odb \
+	route=$(BUILD)/ldec_top/route.odb \
+	cts=$(BUILD)/ldec_top/cts.odb \
+	place=$(BUILD)/ldec_top/place.odb
+else
+$(error REVISION is base or eco800, not $(REVISION))
+endif
 MEASURE_SLICE := $(MEASURE)/ldec_slice
 MEASURE_TOP := $(MEASURE)/ldec_top
-MEASURE_SLICE_BUILD := $(BUILD)/ldec_slice
-MEASURE_TOP_BUILD := $(BUILD)/ldec_top
 
-# Layout data of each level, newest database first: a sign-off run's own
-# database with its extracted parasitics, the routed database with the
-# parasitics that the flow extracted, or an earlier stage, whose parasitics
-# the data step extracts or estimates. STAGE=DATABASE[=PARASITICS], with
-# CORNER in a name standing for SS and FF. Every sign-off run is a
-# candidate, and the data step keeps those of the level's own design.
-MEASURE_SIGNOFF_RUNS = $(patsubst %/layout/final.def,%,$(wildcard $(BUILD)/signoff/*/layout/final.def))
-MEASURE_SIGNOFF_CANDIDATES = $(foreach run,$(MEASURE_SIGNOFF_RUNS),\
-	signoff=$(run)/layout/final.def=$(run)/parasitics/CORNER.spef)
-MEASURE_SLICE_CANDIDATES = $(MEASURE_SIGNOFF_CANDIDATES) \
-	route=$(MEASURE_SLICE_BUILD)/layout/route.odb=$(MEASURE_SLICE_BUILD)/final/ldec_slice.spef \
-	cts=$(MEASURE_SLICE_BUILD)/layout/cts.odb \
-	place=$(MEASURE_SLICE_BUILD)/layout/place.odb
-MEASURE_TOP_CANDIDATES = $(MEASURE_SIGNOFF_CANDIDATES) \
-	final=$(MEASURE_TOP_BUILD)/final/ldec_top.odb \
-	route=$(MEASURE_TOP_BUILD)/route.odb \
-	cts=$(MEASURE_TOP_BUILD)/cts.odb \
-	place=$(MEASURE_TOP_BUILD)/place.odb
+# Layout data of each level, newest database first: the level's own
+# sign-off run with its extracted parasitics, the final or routed database
+# with the parasitics that the flow extracted, or an earlier stage, whose
+# parasitics the data step extracts or estimates.
+# STAGE=DATABASE[=PARASITICS], with CORNER in a name standing for SS and FF.
+MEASURE_SLICE_CANDIDATES = signoff=$(MEASURE_SLICE_RUN)/layout/final.def=$(MEASURE_SLICE_RUN)/parasitics/CORNER.spef \
+	$(MEASURE_SLICE_LAYOUTS)
+MEASURE_TOP_CANDIDATES = signoff=$(MEASURE_TOP_RUN)/layout/final.def=$(MEASURE_TOP_RUN)/parasitics/CORNER.spef \
+	$(MEASURE_TOP_LAYOUTS)
 
 # Wire estimates follow each level's flow: the slice prices its clock on
 # M5, the top its signals on M4 and M5 and its clock on M5 and M6.
@@ -52,6 +74,10 @@ verilate = mkdir -p $(3) && verilator --binary --timing -Wno-fatal -j $(MEASURE_
 	-f $(1) --top $(2) -Mdir $(3) > $(3)/build.log 2>&1 \
 	|| { tail -20 $(3)/build.log; echo "FAIL $(2): does not build, see $(3)/build.log"; exit 1; }
 
+.PHONY: measure-eco800
+measure-eco800:
+	@$(MAKE) --no-print-directory measure REVISION=eco800
+
 .PHONY: measure measure-data measure-flat measure-placements measure-clock measure-slvt measure-floorplan \
 	measure-pipeline
 
@@ -72,7 +98,7 @@ measure-data:
 	@grep -E '^(note|.* database .*parasitics)' $(MEASURE)/ldec_slice.data.log
 	@$(call layout,scripts/level_data.tcl,$(MEASURE)/ldec_top.data.log,$(MEASURE),\
 		MEASURE_OUT=$(MEASURE_TOP) MEASURE_DESIGN=ldec_top MEASURE_CANDIDATES="$(strip $(MEASURE_TOP_CANDIDATES))" \
-		MEASURE_LEFS="$(firstword $(wildcard $(MEASURE_SLICE_BUILD)/views/ldec_slice.lef) $(MEASURE_TOP_BUILD)/slice_outline.lef)" \
+		MEASURE_LEFS="$(firstword $(wildcard $(MEASURE_SLICE_LEF)) $(BUILD)/ldec_top/slice_outline.lef)" \
 		$(MEASURE_TOP_WIRES))
 	@grep -E '^(note|.* database .*parasitics)' $(MEASURE)/ldec_top.data.log
 
@@ -82,7 +108,7 @@ $(MEASURE_SLICE)/data.tcl $(MEASURE_TOP)/data.tcl:
 MEASURE_DATA := $(MEASURE_SLICE)/data.tcl $(MEASURE_TOP)/data.tcl
 
 # setup and hold, flat, in both modes at both corners
-MEASURE_VIEWS := func_SS func_FF shift_SS shift_FF
+MEASURE_VIEWS := $(MEASURE_FUNC)_SS $(MEASURE_FUNC)_FF shift_SS shift_FF
 
 # two sessions side by side, each with its own output kept together, and
 # the slice instances' table from all four
@@ -175,7 +201,7 @@ measure-placements:
 # insertion delay and skew at SS
 measure-clock: $(MEASURE_DATA)
 	@$(call measure_timing,scripts/clock_latency.tcl,$(MEASURE)/clock_latency.log,\
-		MEASURE_MODE=func MEASURE_CORNER=SS)
+		MEASURE_MODE=$(MEASURE_FUNC) MEASURE_CORNER=SS)
 
 # SLVT share of each level's newest netlist
 measure-slvt: $(MEASURE_DATA)
@@ -188,12 +214,10 @@ measure-slvt: $(MEASURE_DATA)
 # slice utilization and the channels between slices, from the newest DEFs
 measure-floorplan:
 	@env PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/floorplan_figures.py \
-		--slice-def $(MEASURE_SLICE_BUILD)/final/ldec_slice.def \
-			$(foreach stage,route cts place,$(MEASURE_SLICE_BUILD)/layout/$(stage).def) \
-		--top-def $(MEASURE_TOP_BUILD)/final/ldec_top.def \
-			$(foreach stage,route cts place,$(MEASURE_TOP_BUILD)/$(stage).def) \
+		--slice-def $(MEASURE_SLICE_DEF) \
+		--top-def $(MEASURE_TOP_DEF) \
 		--setup flow/ldec_slice/setup.tcl \
-		--slice-lef $(MEASURE_SLICE_BUILD)/views/ldec_slice.lef $(MEASURE_TOP_BUILD)/slice_outline.lef
+		--slice-lef $(MEASURE_SLICE_LEF) $(BUILD)/ldec_top/slice_outline.lef
 
 # motion vector to lane register, in cycles, on the slice's RTL
 measure-pipeline:

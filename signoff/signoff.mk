@@ -24,21 +24,53 @@ ci-early: slice-views
 	signoff run signoff/ldec_slice.toml --early $(BUILD)/ldec_slice/layout/global.def --out $(SIGNOFF_OUT)/ci_slice_early
 	signoff run signoff/ldec_top.toml --early $(BUILD)/ldec_top/synth/ldec_top.v --out $(SIGNOFF_OUT)/ci_top_early
 
-# Every level from a clean checkout to GDS, the whole sign-off of each, one
-# at a time and the slice first, because the top's levels check and its
-# drop analysis read the slice's run, then the project's own scripts.
-# The own scripts all run even when one fails (measure fails on the slice's
-# utilization, a listed miss), and make signoff fails if any did.
-signoff: signoff-top
+# Every level and revision from a clean checkout to GDS, the whole
+# sign-off of each, one at a time: the base slice, the revision's slice,
+# the base top and the revision's top, since a top's levels check and drop
+# analysis read its slice's run. A failed sign-off does not stop the later
+# ones, which are still worth reading. The project's own scripts follow,
+# all of them even when one fails, and make signoff fails if any sign-off
+# or script did. The runs write their figures into runs/signoff.csv.
+# make release runs the same sign-offs with the release bars, which compare
+# the figures with that record and let nothing stand open.
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_CONFIGS := ldec_slice ldec_slice_eco ldec_top ldec_top_eco
+SIGNOFF_OWN := measure measure-eco800 scan-sim scan-sim-eco800 xcheck
+
+# $(call signoff_run,CONFIG): the run's exit status goes beside its folder
+signoff_run = mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/$(1).status \
+	&& { signoff run signoff/$(1).toml -j 8 $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_OUT)/$(1).status; }
+
+.PHONY: signoff-slice-eco signoff-top-eco release
+signoff: signoff-top-eco
 	@status=0; \
-	for target in measure scan-sim xcheck; do \
+	for target in $(SIGNOFF_OWN); do \
 		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+			$(SIGNOFF_OUT)/$$config/report.json 2>/dev/null || echo missing); \
+		echo "signoff: $$config $$verdict, exit status $$(cat $(SIGNOFF_OUT)/$$config.status 2>/dev/null || echo missing)"; \
+		test "$$(cat $(SIGNOFF_OUT)/$$config.status 2>/dev/null)" = 0 || status=1; \
 	done; \
 	exit $$status
 
-signoff-slice: slice-final slice-views
-	signoff run signoff/ldec_slice.toml -j 8 --record
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-signoff-top: signoff-slice
+signoff-slice: slice-final slice-views
+	$(call signoff_run,ldec_slice)
+
+# The revision's stages find the base's final stages when make reads its
+# files, so each is made by a make of its own.
+signoff-slice-eco: signoff-slice
+	$(MAKE) eco-slice
+	$(call signoff_run,ldec_slice_eco)
+
+signoff-top: signoff-slice-eco
 	$(MAKE) top-final
-	signoff run signoff/ldec_top.toml -j 8 --record
+	$(call signoff_run,ldec_top)
+
+signoff-top-eco: signoff-top
+	$(MAKE) eco-top
+	$(call signoff_run,ldec_top_eco)
