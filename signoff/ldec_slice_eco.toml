@@ -19,6 +19,10 @@ gds = "$build/eco/ldec_slice/final/ldec_slice.gds"
 start = "$build/ldec_slice/final/ldec_slice.def"
 keep = ["logic", "ports", "pins", "outline", "clock_tree"]
 
+# The workload runs clk at the revision's period, as power is judged at it.
+[power]
+workload = "test=workload +period_ns=1.25"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ldec_slice.func_800.sdc"]
