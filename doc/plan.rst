@@ -358,6 +358,15 @@ the 800 MHz ECO freezes keeps 145 ps of margin. The divided clock adds the
 divider and a small tree in the spine, within its 714 ps limit. Skew is held
 within 100 ps over all flops of both levels.
 
+The built tree misses the 450 ps plan and meets the limit. The trunk from the
+north pin crosses the centre channel and a north slice, where no buffer can
+stand, so ``clk`` reaches a slice's clock pin about 275 ps after the pin at SS
+instead of 200 ps, while the slice's own tree takes about 212 ps instead of
+250 ps. On the frozen base this gives 465 to 500 ps to the slice flops, 499 to
+530 ps to the top flops and 64.7 ps of skew (runs/clean-rebuild-1.rst). The
+800 MHz revision keeps this tree, so its margin to the limit is about 95 ps
+rather than 145 ps.
+
 The slice grid has M1 rails and M5/M6 straps, with its supply pins on M6. The top
 has M7, M8 and M9 straps and joins the slices from M7. The 2.5% static drop
 allowed per rail (15.8 mV at 0.63 V) is shared as 1.0% inside the slice and 1.5%
