@@ -8,11 +8,18 @@ script prints its figures as ``FIGURE name value`` lines and a PASS or FAIL
 line for each limit, and the run fails when a figure misses its limit or a
 script cannot run.
 
-``make measure-data`` takes each level's newest database: that of a sign-off
-run with the parasitics it extracted, the slice's routed database with the
-parasitics that its flow extracted, or an earlier stage, whose parasitics the
-layout tool extracts from the wires or estimates from the placement. Every
-run names the data that it read.
+``make measure-data`` takes each level's newest database: that of the
+level's own sign-off run with the parasitics it extracted, the final or
+routed database with the parasitics that its flow extracted, or an earlier
+stage, whose parasitics the layout tool extracts from the wires or estimates
+from the placement. Every run names the data that it read.
+
+The base is measured by ``make measure`` at 770 MHz, from the runs of
+``signoff/ldec_slice.toml`` and ``signoff/ldec_top.toml`` and the base's
+layouts. The 800 MHz revision is measured by ``make measure-eco800`` (the
+same as ``make measure REVISION=eco800``) into ``build/measure_eco800``,
+from the runs of the two revision configurations and the ECO's final
+layouts, with the functional mode timed by ``constraints/ldec_top.func_800.sdc``.
 
 .. list-table:: Own measurements
    :header-rows: 1

@@ -191,3 +191,39 @@ cells, taps and macros over the core.
      - 0
      - 5,815
      - 81.5%
+   * - `slice-signoff-4 <ldec_slice-signoff-4.rst>`_
+     - whole sign-off, core sized from the netlist, PASS
+     - +98.2
+     - 0
+     - +12.2 (+5.2 FF)
+     - 25 edges
+     - 0
+     - 7,841
+     - 52.07%
+   * - `clean-rebuild-1 <clean-rebuild-1.rst>`_
+     - ``make signoff`` from an empty build, both levels PASS
+     - +98.2 slice, +169.5 top
+     - 0
+     - +5.2 slice, +12.7 top (FF)
+     - 25 edges slice
+     - 0
+     - 7,841 slice, 5,843 top
+     - 52.07% slice
+   * - `eco-slice-1 <eco-rounds.rst>`_
+     - 800 MHz round 1, 280 hold delay cells, routed, GDS, views
+     - +38.6 (flow)
+     - 0
+     - +12.9 (+6.9 FF, flow)
+     - not run
+     - 0
+     - 7,857
+     - 52.1%
+   * - `eco-top-1 <eco-rounds.rst>`_
+     - 800 MHz round 1, no edits
+     - +133.8 (flow)
+     - 0
+     - +13.1 (FF, flow)
+     - not run
+     - 0
+     - 5,843
+     - n/a
