@@ -37,12 +37,12 @@ specification. The last column names the testbench run (``+test=NAME`` of
      - The spine's buses need about 2,200 tracks where a 60 um spine has 2,187 on M4 and M6.
      - serious
      - Shared tagged buses (about 1,300 wires at the worst cross-section) in a spine of about 70 um at no more than 60% of M4 and M6.
-     - first top-level global route, 45.2% of M4 and M6 (runs/ldec_top_first_placement.rst); routed, 49.0% (runs/ldec_top_clock_route.rst)
+     - first top-level global route, 45.2% of M4 and M6 (runs/ldec_top_first_placement.rst); frozen top's global route, 44.8% of M4 and M6 at the worst cross-section (M4 48.2%, M6 40.8%; ``route_spine_tracks.rpt`` of clean rebuild 1, runs/clean-rebuild-1.rst)
    * - R5
      - Counted from the clock pin, the ``s_ref_`` ready at 55% misses by 130 ps with 550 ps of insertion.
      - serious
      - Budgets count from the mean clock arrival, because the chip balances every block to one root; insertion planned at 450 ps.
-     - clock trees of the first full pass: 455 to 517 ps on flat timing, skew 61.9 ps (``make measure`` on top-route-5, doc/measurements.rst); 456 to 516 ps, skew 60.5 ps on top-route-6 (runs/ldec_top_m9_straps.rst)
+     - frozen tree: 465 to 530 ps to the flops of both levels at SS, skew 64.7 ps, port budgets met at sign-off from the mean arrival (``make measure`` and top sign-off in clean rebuild 1, runs/clean-rebuild-1.rst)
    * - R6
      - Skid buffers on every port bit and one stage per slice give about 20,000 top cells against 15,000.
      - moderate

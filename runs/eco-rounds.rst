@@ -94,43 +94,59 @@ without edits leaves the top's DEF equal to the frozen one.
 No second round
 ---------------
 
-Flat timing of the revision at 800 MHz (``make measure-flat REVISION=eco800``
-on the rounds' final databases with the flow's parasitics, before their
-sign-off runs) decided that neither level needs another round. Every path
-that the base held thinnest has more margin now:
+Flat timing of the revision at 800 MHz decided that neither level gets a
+second round. It ran twice: first on the rounds' final databases with the
+flow's parasitics, and then in clean rebuild 2 on the sign-off runs'
+databases and parasitics (``make measure-eco800``, runs/clean-rebuild-2.rst),
+whose figures are given here.
 
 .. list-table:: Flat timing, worst slack (ps)
    :header-rows: 1
 
    * - Figure
-     - Base at 770 MHz (clean rebuild 1)
+     - Base at 770 MHz
      - Revision at 800 MHz
    * - setup, func SS
      - +98.3
-     - +39.6
+     - +49.6
    * - hold, func FF
      - +4.8
-     - +6.9
+     - +5.5
    * - hold, shift FF
      - +3.6
-     - +6.9
+     - +3.6
+   * - hold inside a slice, FF, both modes
+     - +5.2
+     - +5.5
    * - hold across a slice boundary, FF
      - +26.8
-     - +26.8 (out of a slice), +46.4 (into a slice)
+     - +26.8
 
 The worst setup path is still the slice's own (``stage2_base`` to
-``state_b``). It lost 58.7 ps, of which 48.7 ps is the shorter period, and
-the base figure came from sign-off's parasitics rather than the flow's.
-Every placement keeps +39.6 ps inside and at least +205.9 ps across its
-boundary. Hold at FF
-rose by the slice's delay cells, and the boundary paths, which the top
-owns, keep more than 26 ps. A top round would have had nothing to mend, so
-the top's revision has no edits, and the rounds end here at one per level.
+``state_b``). It lost 48.7 ps, which is the shorter period. Hold inside
+every slice rose by the slice's delay cells to the slice's own sign-off
+figure (+5.5 ps, an SRAM write-data input of ``u_ref_cache``), and the
+paths across a slice boundary keep more than 26 ps.
+
+The thinnest flat figure, +3.6 ps in shift mode at FF in both revisions,
+is not in a slice. It lies on the top's input path from
+``s_hyp_data[195]`` through one buffer to ``u_hyp_route.port_data[195]``,
+timed with a minimum input delay of 0 from the mean clock arrival at the
+port registers. The same path gave the base's worst func hold at FF
+(+4.8 ps). The top's own sign-off, which times the slices through their
+views, reads its worst hold at +12.7 ps on the same kind of path, and the
+flow's parasitics gave +6.9 ps for it. The figure is positive in every view
+and rests on the budget's zero minimum delay outside, so the round that
+would put a delay cell ahead of such port registers was not run. It is the
+candidate for a second top round (Open).
 
 Open
 ----
 
-* A whole sign-off of either revision has not been run.
+* Flat hold at the top's input registers is +3.6 ps at FF in shift mode
+  in both revisions. A top round with a delay cell ahead of each such
+  register would raise it, and would give the top's revision a change, so
+  that sign-off's frozen check could run on it.
 * The top's revision has no change of its own, so sign-off's frozen check
   cannot run on it (pending row, tool:). ``make eco-top`` compares its DEF
   with the frozen one in its place.
