@@ -79,7 +79,10 @@ to the frozen one byte for byte. Sign-off's frozen check refuses such a
 start ("frozen.start is the final layout itself"), so the top's final stage
 compares the two DEFs itself and writes ``ldec_top/final/frozen.rpt``. It
 fails on a missing DEF, and where the DEFs differ it leaves the judgment to
-sign-off. The equivalence proof of the netlist still runs.
+sign-off. The equivalence proof of the netlist still runs. The two ECO goals
+of the sign-off configuration take their cell counts from the frozen check,
+so they have no figure either, and the counts of ``disturbance.rpt`` stand
+in for them.
 
 ``make eco-check-counting`` gives the counting script a missing DEF, a DEF
 cut short and one with an unreadable placement, and fails if any of them
