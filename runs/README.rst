@@ -227,3 +227,12 @@ cells, taps and macros over the core.
      - 0
      - 5,843
      - n/a
+   * - `clean-rebuild-2 <clean-rebuild-2.rst>`_
+     - four sign-offs: base slice and top PASS, slice revision PASS at 800 MHz, top revision FAIL (frozen and ECO goals, tool rows)
+     - +98.2 / +49.5 slice, +169.5 / +140.3 top
+     - 0
+     - +5.2 / +5.5 slice, +12.7 / +12.7 top (FF)
+     - 25 edges slice
+     - 0
+     - 7,841 / 7,857 slice, 5,843 top
+     - 52.07% / 52.12% slice

@@ -17,6 +17,26 @@ ldec_slice,setup_slack_ns,0.098198
 ldec_slice,synth_cells,38806
 ldec_slice,timed_endpoints,53714
 ldec_slice,wire_length_um,404028
+ldec_slice_eco,bench_cycles,8220
+ldec_slice_eco,bench_lat_occupancy_pct,50
+ldec_slice_eco,bench_sustained_rate_pct,99.9
+ldec_slice_eco,bench_window_cycles,6122
+ldec_slice_eco,bench_window_from_ns,38737.5
+ldec_slice_eco,bench_window_to_ns,46682.6
+ldec_slice_eco,cell_area_um2,7857.41
+ldec_slice_eco,core_area_um2,32724.5
+ldec_slice_eco,die_area_um2,34306.2
+ldec_slice_eco,eco_added_moved_pct,0.634734
+ldec_slice_eco,eco_resized_pct,0
+ldec_slice_eco,excepted_endpoints,0
+ldec_slice_eco,exceptions,4
+ldec_slice_eco,hold_slack_ns,0.005521
+ldec_slice_eco,period_ns,1.25
+ldec_slice_eco,power_mw,51.434
+ldec_slice_eco,setup_slack_ns,0.049499
+ldec_slice_eco,synth_cells,44102
+ldec_slice_eco,timed_endpoints,53714
+ldec_slice_eco,wire_length_um,404157
 ldec_top,bench_cycles,8220
 ldec_top,bench_lat_occupancy_pct,50
 ldec_top,bench_sustained_rate_pct,99.9
@@ -36,3 +56,22 @@ ldec_top,setup_slack_ns,0.169482
 ldec_top,synth_cells,25752
 ldec_top,timed_endpoints,46386
 ldec_top,wire_length_um,1.46155e+06
+ldec_top_eco,bench_cycles,8220
+ldec_top_eco,bench_lat_occupancy_pct,50
+ldec_top_eco,bench_sustained_rate_pct,99.9
+ldec_top_eco,bench_window_cycles,6122
+ldec_top_eco,bench_window_from_ns,38737.5
+ldec_top_eco,bench_window_to_ns,46682.6
+ldec_top_eco,cell_area_um2,5843.1
+ldec_top_eco,core_area_um2,51029.1
+ldec_top_eco,die_area_um2,342982
+ldec_top_eco,excepted_endpoints,16
+ldec_top_eco,exceptions,8
+ldec_top_eco,hold_slack_ns,0.01274
+ldec_top_eco,max_delays_ns,11.25
+ldec_top_eco,period_ns,1.25
+ldec_top_eco,power_mw,423.867
+ldec_top_eco,setup_slack_ns,0.140262
+ldec_top_eco,synth_cells,40993
+ldec_top_eco,timed_endpoints,46386
+ldec_top_eco,wire_length_um,1.46155e+06
