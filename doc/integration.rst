@@ -140,32 +140,32 @@ With the ``BUFx4_ASAP7_75t_R`` that the constraints assume, the trunk took
      - eco800
    * - ``clk`` to slice flops
      - 595 ps
-     - TBD
-     - as the base
+     - 465.1 to 500.4 ps, mean 482.2
+     - 465.1 to 500.4 ps, mean 482.2
    * - ``clk`` to top flops
      - 595 ps
-     - TBD
-     - as the base
+     - 499.0 to 529.8 ps, mean 515.0
+     - 499.0 to 529.8 ps, mean 515.0
    * - ``axil_clk`` to its flops
      - 714 ps
-     - TBD
-     - as the base
+     - 473.8 to 477.2 ps
+     - 473.8 to 477.2 ps
    * - skew over the flops of both levels
      - 100 ps
-     - TBD
-     - as the base
+     - 64.7 ps
+     - 64.7 ps
    * - slice clock pin to slice flops
      - 250 ps planned
      - 212 ps, 19.1 ps skew (slice sign-off 4)
      - as the base
 
-The base figures come from ``make measure`` on the clean rebuild (Own
-measurements, doc/measurements.rst). The 800 MHz revision keeps the base's
-tree, because the slice's sign-off passed its frozen clock tree check and
-the top's round changed nothing (runs/eco-rounds.rst). On the previous slice
-outline (top-route-6, runs/ldec_top_m9_straps.rst) the same measurement read
-455.8 to 479.3 ps to slice flops, 488.4 to 516.3 ps to top flops, 448.0 ps
-on ``axil_clk`` and 60.5 ps of skew. Those figures are given for scale only.
+The figures come from ``make measure`` and ``make measure-eco800`` in clean
+rebuild 2 (runs/clean-rebuild-2.rst), on the sign-off runs' databases and
+parasitics (Own measurements, doc/measurements.rst). The 800 MHz revision
+keeps the base's tree, because the slice's sign-off passed its frozen clock
+tree check and the top's round changed nothing (runs/eco-rounds.rst). The clock
+reaches a slice's clock pin 282.5 to 296.3 ps after ``clk`` (the unbuffered
+trunk and the H-tree), and its flops about 192.5 ps later.
 
 Port budgets
 ------------
@@ -331,29 +331,33 @@ bump. The 2.5% static drop allowed per rail (15.8 mV at 0.63 V) is shared as
 1.0% inside the slice and 1.5% in the top, because the drops of the two
 levels add. The figures below hold for this bump pattern only.
 
-.. list-table:: Power and static drop at SS
+.. list-table:: Power and static drop at SS, clean rebuild 2 (sign-off runs)
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Measured
-     - Run
+     - Base, 770 MHz
+     - eco800, 800 MHz
    * - slice drop, VDD / VSS
      - 1.0%
      - 0.44% / 0.44%
-     - slice sign-off 4
+     - 0.46% / 0.45%
    * - top drop, VDD / VSS
      - 1.5%
-     - 1.05% / 0.89%
-     - top sign-off 3, previous slice outline (runs/ldec_top-signoff-3.rst)
-   * - slice power
+     - 1.12% / 0.85%
+     - 1.15% / 0.87%
+   * - slice power, workload run
      - none
      - 50.2 mW
-     - slice sign-off 4 (runs/signoff.csv)
-   * - block power, slices included, workload run, func
+     - 51.4 mW
+   * - block power, slices included, workload run
      - none
-     - 413.0 mW
-     - top sign-off 3, previous slice outline
+     - 413.6 mW
+     - 423.9 mW
+
+The workload is the testbench's sustained 4K run (``+test=workload``), at
+each revision's period. The slices' power at the top comes from the slice's
+own sign-off run of the same revision.
 
 Hand-off views
 --------------
@@ -432,40 +436,45 @@ revision's slice that it merges (the hashes in the two revisions'
 Timing results
 --------------
 
-.. list-table:: Worst slack at sign-off
+.. list-table:: Worst slack, clean rebuild 2 (runs/clean-rebuild-2.rst)
    :header-rows: 1
 
    * - Level, revision
-     - Setup
-     - Hold
+     - Setup, func SS
+     - Hold, FF (func and shift)
      - Run
    * - ``ldec_slice``, base
-     - +98.2 ps (func, SS)
-     - +5.2 ps (FF)
-     - slice sign-off 4
+     - +98.2 ps
+     - +5.2 ps
+     - sign-off, ``signoff/ldec_slice.toml``
    * - ``ldec_top``, base
-     - +76.2 ps (func, SS)
-     - +12.1 ps (func, FF)
-     - top sign-off 3, previous slice outline
+     - +169.5 ps
+     - +12.7 ps
+     - sign-off, ``signoff/ldec_top.toml``
    * - both levels flat, base
-     - TBD
-     - TBD
-     - ``make measure`` on the clean rebuild
+     - +98.3 ps
+     - +4.8 ps func, +3.6 ps shift
+     - ``make measure``
    * - ``ldec_slice``, eco800
-     - +49.5 ps (SS)
-     - +5.5 ps (FF)
-     - ``--only slack,frozen,equiv,goals`` (runs/eco-rounds.rst)
+     - +49.5 ps
+     - +5.5 ps
+     - sign-off, ``signoff/ldec_slice_eco.toml``
    * - ``ldec_top``, eco800
      - +140.3 ps
-     - +12.7 ps (FF)
-     - ``--only slack,electrical,frozen`` (runs/eco-rounds.rst)
+     - +12.7 ps
+     - sign-off, ``signoff/ldec_top_eco.toml``
+   * - both levels flat, eco800
+     - +49.6 ps
+     - +5.5 ps func, +3.6 ps shift
+     - ``make measure-eco800``
 
-The eco800 top was timed with the revision's slice views as its
-configuration names them (``signoff/ldec_top_eco.toml``), not flat. Flat
-timing of the previous layout found its thinnest hold across the slice
-boundary in shift mode at FF (+2.1 ps on top-route-6,
-runs/ldec_top_m9_straps.rst), and that figure is the one to watch on both
-revisions (runs/eco-rounds.rst, Open).
+Each level's sign-off times the other level through views: the slice with
+the top's port budgets, the top with the slice's timing models. Flat timing
+links both netlists with each level's parasitics, and reads hold inside a
+slice a little below the slice alone. ``placements.rpt`` of each
+measurement gives the worst setup at SS and hold at FF of every slice
+instance, inside it and across its boundary, in both modes. Every one of
+its 64 entries is positive in both revisions.
 
 Typical-only SRAM models
 ------------------------
@@ -491,14 +500,15 @@ layout, and their cells are empty in both levels' GDS.
 Open items
 ----------
 
-* Insertion, skew and flat timing of the base's current layout wait for
-  ``make measure`` on the clean rebuild (the TBD cells above).
-* The current base top (774.576 x 442.8 um, on the 184.68 x 185.76 um
-  slice) has no recorded whole sign-off. Top sign-off 3 judged the previous
-  outline.
-* Neither level of the 800 MHz revision has had a whole sign-off. The
-  top's frozen check cannot run while its round leaves the layout
-  unchanged, and rounds 2 and 3 are not written (runs/eco-rounds.rst).
+* The top's revision has no edits, so sign-off's frozen check, and the two
+  ECO goals that take its figures, cannot run on it. They stand as faults of
+  the command, and the project's own comparison with the frozen DEF and its
+  cell count (0% changed) stand in (800 MHz revision, eco/README.rst).
+* Flat hold at the top's input registers (``s_hyp_data[195]`` into
+  ``u_hyp_route.port_data[195]``) is +3.6 ps at FF in shift mode in both
+  revisions, against a minimum input delay of 0 at the mean clock arrival.
+  The chip's drivers must keep at least that hold at these ports.
+* Release 1.0 (``make release``) has not been run.
 * The SRAMs need real macros with layout and timing at every corner, and
   the figures listed above must be measured again with them.
 * The parasitics have one RC corner, as the kit gives no others.
