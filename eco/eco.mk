@@ -157,6 +157,12 @@ ECO_TOP_CELL_GDS := $(TOP_KIT_GDS) $(ECO_SLVT_GDS) $(ECO_SLICE_FINAL_DIR)/ldec_s
 
 eco_top_start = $(if $(filter 1,$(1)),$(ECO_TOP_FROZEN_DB),$(ECO_TOP)/round$(call eco_previous,$(1))/ldec_top.odb)
 
+# The corner that a round's session loads: round 1 reads setup at SS,
+# round 2 hold at FF.
+ECO_TOP_CORNER_1 := SS
+ECO_TOP_CORNER_2 := FF
+eco_top_corner = $(or $(ECO_TOP_CORNER_$(1)),SS)
+
 # The top times one corner a session, since with both loaded the divided
 # clock takes the slow latency up to the divider at the fast corner too.
 define eco_top_round
@@ -171,7 +177,7 @@ $$(ECO_TOP_ROUND$(1)): $$(if $$(filter 1,$(1)),$$(ECO_SLICE_VIEWS) $$(ECO_SLICE_
 	rm -rf $(ECO_TOP)/round$(1) && mkdir -p $(ECO_TOP)/round$(1)
 	$$(call layout,eco/ldec_top/round$(1).tcl,$(ECO_TOP)/round$(1)/round.log,$(ECO_TOP)/round$(1),\
 		ECO_START_DB=$$(call eco_top_start,$(1)) SLICE_LEF=$(ECO_TOP_SLICE_LEF) \
-		SLICE_LIB=$$(call ECO_TOP_SLICE_LIB,SS))
+		LDEC_CORNER=$$(call eco_top_corner,$(1)) SLICE_LIB=$$(call ECO_TOP_SLICE_LIB,$$(call eco_top_corner,$(1))))
 	$$(call eco_reports,flow/ldec_top/setup.tcl,$(ECO_TOP)/round$(1),ldec_top,\
 		$(word 1,$(ECO_TOP_SDC)),$(word 2,$(ECO_TOP_SDC)),$(ECO_SLICE_VIEWS_DIR))
 	klayout -zz -r scripts/merge_gds.py \
