@@ -28,14 +28,27 @@ ci-early: slice-views
 # sign-off of each, one at a time: the base slice, the revision's slice,
 # the base top and the revision's top, since a top's levels check and drop
 # analysis read its slice's run. A failed sign-off does not stop the later
-# ones, which are still worth reading. The project's own scripts follow,
-# all of them even when one fails, and make signoff fails if any sign-off
-# or script did. The runs write their figures into runs/signoff.csv.
-# make release runs the same sign-offs with the release bars, which compare
-# the figures with that record and let nothing stand open.
+# ones, which are still worth reading. The project's own scripts run all
+# of them even when one fails: those that read no revision top's run go
+# beside the revision top's sign-off, once the base runs and the
+# revision's layouts are built, and measure-eco800 follows that run.
+# make signoff fails if any sign-off or script did. The runs write their
+# figures into runs/signoff.csv. make release runs the same sign-offs with
+# the release bars, which compare the figures with that record and let
+# nothing stand open.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CONFIGS := ldec_slice ldec_slice_eco ldec_top ldec_top_eco
-SIGNOFF_OWN := measure measure-eco800 scan-sim scan-sim-eco800 xcheck
+SIGNOFF_OWN_BESIDE := measure scan-sim scan-sim-eco800 xcheck
+SIGNOFF_OWN_AFTER := measure-eco800
+SIGNOFF_OWN_STATUS := $(SIGNOFF_OUT)/own.status
+
+# $(call own_scripts,TARGETS): each target in turn, its output in a log of
+# its own and a line 'TARGET STATUS' in the status file
+own_scripts = mkdir -p $(SIGNOFF_OUT) && for target in $(1); do \
+		$(MAKE) --no-print-directory $$target > $(SIGNOFF_OUT)/own_$$target.log 2>&1; \
+		echo "$$target $$?" >> $(SIGNOFF_OWN_STATUS); \
+		tail -3 $(SIGNOFF_OUT)/own_$$target.log; \
+	done
 
 # $(call signoff_run,CONFIG): the run's exit status goes beside its folder
 signoff_run = mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/$(1).status \
@@ -43,9 +56,12 @@ signoff_run = mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/$(1).status \
 
 .PHONY: signoff-slice-eco signoff-top-eco release
 signoff: signoff-top-eco
+	@$(call own_scripts,$(SIGNOFF_OWN_AFTER))
 	@status=0; \
-	for target in $(SIGNOFF_OWN); do \
-		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	for target in $(SIGNOFF_OWN_BESIDE) $(SIGNOFF_OWN_AFTER); do \
+		result=$$(awk -v target=$$target '$$1 == target { print $$2 }' $(SIGNOFF_OWN_STATUS) 2>/dev/null); \
+		echo "signoff: $$target exit status $${result:-missing} ($(SIGNOFF_OUT)/own_$$target.log)"; \
+		test "$$result" = 0 || status=1; \
 	done; \
 	for config in $(SIGNOFF_CONFIGS); do \
 		verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
@@ -73,4 +89,13 @@ signoff-top: signoff-slice-eco
 
 signoff-top-eco: signoff-top
 	$(MAKE) eco-top
-	$(call signoff_run,ldec_top_eco)
+	rm -f $(SIGNOFF_OWN_STATUS)
+	{ $(call own_scripts,$(SIGNOFF_OWN_BESIDE)); } & \
+	$(call signoff_run,ldec_top_eco); wait
+
+# The scripts that go beside the revision top's sign-off, alone
+.PHONY: signoff-own
+signoff-own:
+	rm -f $(SIGNOFF_OWN_STATUS)
+	@$(call own_scripts,$(SIGNOFF_OWN_BESIDE) $(SIGNOFF_OWN_AFTER))
+	@cat $(SIGNOFF_OWN_STATUS)
