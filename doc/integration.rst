@@ -162,8 +162,8 @@ With the ``BUFx4_ASAP7_75t_R`` that the constraints assume, the trunk took
 The figures come from ``make measure`` and ``make measure-eco800`` in clean
 rebuild 2 (runs/clean-rebuild-2.rst), on the sign-off runs' databases and
 parasitics (Own measurements, doc/measurements.rst). The 800 MHz revision
-keeps the base's tree, because the slice's sign-off passed its frozen clock
-tree check and the top's round changed nothing (runs/eco-rounds.rst). The clock
+keeps the base's tree: the sign-off runs of both levels' revisions passed
+their frozen clock tree checks with 0 changes (runs/eco-rounds.rst). The clock
 reaches a slice's clock pin 282.5 to 296.3 ps after ``clk`` (the unbuffered
 trunk and the H-tree), and its flops about 192.5 ps later.
 
@@ -429,14 +429,15 @@ arrival at the port registers. They cannot be read without it.
 
 In the 800 MHz revision the slice's netlist, layout, parasitics and timing
 models are new, and its abstract is the base's, byte for byte. The top's
-netlist and parasitics equal the base's, and its GDS differs only by the
-revision's slice that it merges (the hashes in the two revisions'
-``MANIFEST`` files).
+netlist, layout and parasitics are new as well: they hold the 130 delay
+cells of the top's round 2 ahead of its input-port registers, and its GDS
+merges the revision's slice (the hashes in the two revisions' ``MANIFEST``
+files).
 
 Timing results
 --------------
 
-.. list-table:: Worst slack, clean rebuild 2 (runs/clean-rebuild-2.rst)
+.. list-table:: Worst slack, clean rebuild 2 (runs/clean-rebuild-2.rst), and the revision top after its round 2
    :header-rows: 1
 
    * - Level, revision
@@ -460,13 +461,13 @@ Timing results
      - +5.5 ps
      - sign-off, ``signoff/ldec_slice_eco.toml``
    * - ``ldec_top``, eco800
-     - +140.3 ps
-     - +12.7 ps
-     - sign-off, ``signoff/ldec_top_eco.toml``
+     - +140.5 ps
+     - +13.2 ps
+     - sign-off, ``signoff/ldec_top_eco.toml``, run 2 (runs/ldec_top_eco-signoff-2.rst)
    * - both levels flat, eco800
      - +49.6 ps
-     - +5.5 ps func, +3.6 ps shift
-     - ``make measure-eco800``
+     - +5.5 ps func, +5.5 ps shift
+     - ``make measure-eco800``, after that run
 
 Each level's sign-off times the other level through views: the slice with
 the top's port budgets, the top with the slice's timing models. Flat timing
@@ -500,14 +501,14 @@ layout, and their cells are empty in both levels' GDS.
 Open items
 ----------
 
-* The top's revision has no edits, so sign-off's frozen check, and the two
-  ECO goals that take its figures, cannot run on it. They stand as faults of
-  the command, and the project's own comparison with the frozen DEF and its
-  cell count (0% changed) stand in (800 MHz revision, eco/README.rst).
-* Flat hold at the top's input registers (``s_hyp_data[195]`` into
-  ``u_hyp_route.port_data[195]``) is +3.6 ps at FF in shift mode in both
-  revisions, against a minimum input delay of 0 at the mean clock arrival.
-  The chip's drivers must keep at least that hold at these ports.
+* Hold at the top's input-port registers rests on the budgets' minimum
+  input delay of 0 at the mean clock arrival. Flat timing read +3.6 ps at
+  FF at ``u_hyp_route.port_data[195]`` in the base, whose clock arrives
+  about 18 ps after the mean. The revision's round 2 added a delay cell
+  ahead of each such register, and in its flat timing the 20 worst clk
+  ends at FF are SRAM inputs inside the slices (+5.5 to +6.5 ps), with no
+  top end among them. The base keeps +3.6 ps: its drivers must give at
+  least that hold at these ports.
 * Release 1.0 (``make release``) has not been run.
 * The SRAMs need real macros with layout and timing at every corner, and
   the figures listed above must be measured again with them.

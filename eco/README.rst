@@ -74,15 +74,14 @@ and the third limit. A round's stage fails when a limit is exceeded, and
 also when the frozen count is no longer the one that the sign-off goals
 divide by, which happens once the base is rebuilt.
 
-A level that the rounds leave unchanged, as the top is, keeps a DEF equal
-to the frozen one byte for byte. Sign-off's frozen check refuses such a
-start ("frozen.start is the final layout itself"), so the top's final stage
-compares the two DEFs itself and writes ``ldec_top/final/frozen.rpt``. It
-fails on a missing DEF, and where the DEFs differ it leaves the judgment to
-sign-off. The equivalence proof of the netlist still runs. The two ECO goals
-of the sign-off configuration take their cell counts from the frozen check,
-so they have no figure either, and the counts of ``disturbance.rpt`` stand
-in for them.
+A level that the rounds leave unchanged keeps a DEF equal to the frozen
+one byte for byte, and sign-off's frozen check refuses such a start
+("frozen.start is the final layout itself"). The top's final stage
+therefore compares the two DEFs itself and writes
+``ldec_top/final/frozen.rpt``: it fails on a missing DEF, passes on equal
+ones, and where the DEFs differ it leaves the judgment to sign-off. Since
+the top's round 2 (runs/eco-rounds.rst) its DEF differs, sign-off's frozen
+check runs on it, and the two ECO goals get their cell counts from it.
 
 ``make eco-check-counting`` gives the counting script a missing DEF, a DEF
 cut short and one with an unreadable placement, and fails if any of them

@@ -236,3 +236,21 @@ cells, taps and macros over the core.
      - 0
      - 7,841 / 7,857 slice, 5,843 top
      - 52.07% / 52.12% slice
+   * - `eco-top-2 <eco-rounds.rst>`_
+     - 800 MHz round 2, 130 hold delay cells ahead of input-port registers, routed, GDS
+     - +133.8 (flow)
+     - 0
+     - +31.7 (+13.1 FF, flow)
+     - not run
+     - 0
+     - 5,851
+     - n/a
+   * - `top-eco-signoff-2 <ldec_top_eco-signoff-2.rst>`_
+     - whole sign-off of the top's revision, SIGNOFF PASS (30 checks)
+     - +140.5
+     - 0
+     - +31.8 (+13.2 FF)
+     - 0
+     - 0
+     - 5,851
+     - n/a
