@@ -255,11 +255,11 @@ cells, taps and macros over the core.
      - 5,851
      - n/a
    * - `release-trial-1 <release-trial-1.rst>`_
-     - ``--release`` on three configurations in the present build folder: ldec_slice, ldec_slice_eco and ldec_top SIGNOFF PASS, record checks pass; the top revision not run
-     - +98.2 / +49.5 slice, +169.5 top
+     - ``--release`` on the four configurations in the present build folder: each SIGNOFF PASS, record checks pass
+     - +98.2 / +49.5 slice, +169.5 / +140.5 top
      - 0
-     - +5.2 / +5.5 slice, +12.7 top (FF)
+     - +5.2 / +5.5 slice, +12.7 / +13.2 top (FF)
      - not read
      - 0
-     - 7,841 / 7,857 slice, 5,843 top
+     - 7,841 / 7,857 slice, 5,843 / 5,851 top
      - 52.07% / 52.12% slice
