@@ -331,7 +331,7 @@ bump. The 2.5% static drop allowed per rail (15.8 mV at 0.63 V) is shared as
 1.0% inside the slice and 1.5% in the top, because the drops of the two
 levels add. The figures below hold for this bump pattern only.
 
-.. list-table:: Power and static drop at SS, clean rebuild 2 (sign-off runs)
+.. list-table:: Power and static drop at SS, clean rebuild 2 (sign-off runs), the same in Release 1.0
    :header-rows: 1
 
    * - Figure
@@ -437,7 +437,7 @@ files).
 Timing results
 --------------
 
-.. list-table:: Worst slack, clean rebuild 2 (runs/clean-rebuild-2.rst), and the revision top after its round 2
+.. list-table:: Worst slack, clean rebuild 2 (runs/clean-rebuild-2.rst) and the revision top after its round 2, the same in Release 1.0 (runs/release-1.0.rst)
    :header-rows: 1
 
    * - Level, revision
@@ -509,7 +509,6 @@ Open items
   ends at FF are SRAM inputs inside the slices (+5.5 to +6.5 ps), with no
   top end among them. The base keeps +3.6 ps: its drivers must give at
   least that hold at these ports.
-* Release 1.0 (``make release``) has not been run.
 * The SRAMs need real macros with layout and timing at every corner, and
   the figures listed above must be measured again with them.
 * The parasitics have one RC corner, as the kit gives no others.

@@ -263,3 +263,12 @@ cells, taps and macros over the core.
      - 0
      - 7,841 / 7,857 slice, 5,843 / 5,851 top
      - 52.07% / 52.12% slice
+   * - `release-1.0 <release-1.0.rst>`_
+     - ``make release`` at 960a489 from a new clone with an empty build folder: all four configurations SIGNOFF PASS with the release bars, own scripts pass
+     - +98.2 / +49.5 slice, +169.5 / +140.5 top
+     - 0
+     - +5.2 / +5.5 slice, +12.7 / +13.2 top (FF)
+     - not read
+     - 0
+     - 7,841 / 7,857 slice, 5,843 / 5,851 top
+     - 52.07% / 52.12% slice

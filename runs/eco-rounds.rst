@@ -275,4 +275,3 @@ Open
 
 * The flat hold figures of the top's input-port ends after round 2 are
   bounded (above +6.5 ps) rather than listed, as said above.
-* Release 1.0 has not been run.
