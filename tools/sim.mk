@@ -64,6 +64,16 @@ scan-sim-eco800:
 	$(call scan_shift,$(SIM_BUILD)/scan_eco800_slice,ldec_slice,$(ECO_SCAN_SLICE))
 	$(call scan_shift,$(SIM_BUILD)/scan_eco800_top,ldec_top,$(ECO_SCAN_TOP) $(ECO_SCAN_SLICE))
 
+# the 850 MHz revision's netlists
+ECO850_SCAN_SLICE := $(BUILD)/eco850/ldec_slice/final/ldec_slice.v
+ECO850_SCAN_TOP := $(BUILD)/eco850/ldec_top/final/ldec_top.v
+
+.PHONY: scan-sim-eco850
+scan-sim-eco850:
+	test -s $(ECO850_SCAN_SLICE) -a -s $(ECO850_SCAN_TOP) || { echo "scan: the revision has no netlists"; exit 1; }
+	$(call scan_shift,$(SIM_BUILD)/scan_eco850_slice,ldec_slice,$(ECO850_SCAN_SLICE))
+	$(call scan_shift,$(SIM_BUILD)/scan_eco850_top,ldec_top,$(ECO850_SCAN_TOP) $(ECO850_SCAN_SLICE))
+
 # The check on a copy of the slice with one link of chain 2 opened must fail
 scan-sim-cut:
 	mkdir -p $(SIM_BUILD)/scan_cut
