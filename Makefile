@@ -160,4 +160,5 @@ slice-lec: $(SLICE_GLOBAL)
 -include flow/ldec_top/top.mk
 -include signoff/signoff.mk
 -include eco/eco.mk
+-include eco850/eco850.mk
 include scripts/handoff.mk

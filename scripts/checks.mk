@@ -3,8 +3,9 @@
 # utilization and channels, and the pipeline latency of a slice
 
 # The base is measured at 770 MHz from its own sign-off runs and layouts,
-# and the 800 MHz revision (make measure REVISION=eco800, or make
-# measure-eco800) from the revision's, in a folder of its own.
+# and the 800 and 850 MHz revisions (make measure REVISION=eco800 or
+# eco850, or make measure-eco800 and measure-eco850) from each revision's,
+# in a folder of its own.
 REVISION ?= base
 MEASURE_THREADS := 4
 ifeq ($(REVISION),eco800)
@@ -17,6 +18,16 @@ MEASURE_TOP_DEF := $(BUILD)/eco/ldec_top/final/ldec_top.def
 MEASURE_SLICE_LEF := $(BUILD)/eco/ldec_slice/views/ldec_slice.lef
 MEASURE_SLICE_LAYOUTS := final=$(BUILD)/eco/ldec_slice/final/ldec_slice.odb=$(BUILD)/eco/ldec_slice/final/ldec_slice.spef
 MEASURE_TOP_LAYOUTS := final=$(BUILD)/eco/ldec_top/final/ldec_top.odb=$(BUILD)/eco/ldec_top/final/ldec_top.spef
+else ifeq ($(REVISION),eco850)
+MEASURE := $(BUILD)/measure_eco850
+MEASURE_FUNC := func_850
+MEASURE_SLICE_RUN := $(BUILD)/signoff/ldec_slice_eco850
+MEASURE_TOP_RUN := $(BUILD)/signoff/ldec_top_eco850
+MEASURE_SLICE_DEF := $(BUILD)/eco850/ldec_slice/final/ldec_slice.def
+MEASURE_TOP_DEF := $(BUILD)/eco850/ldec_top/final/ldec_top.def
+MEASURE_SLICE_LEF := $(BUILD)/eco850/ldec_slice/views/ldec_slice.lef
+MEASURE_SLICE_LAYOUTS := final=$(BUILD)/eco850/ldec_slice/final/ldec_slice.odb=$(BUILD)/eco850/ldec_slice/final/ldec_slice.spef
+MEASURE_TOP_LAYOUTS := final=$(BUILD)/eco850/ldec_top/final/ldec_top.odb=$(BUILD)/eco850/ldec_top/final/ldec_top.spef
 else ifeq ($(REVISION),base)
 MEASURE := $(BUILD)/measure
 MEASURE_FUNC := func
@@ -35,7 +46,7 @@ MEASURE_TOP_LAYOUTS := final=$(BUILD)/ldec_top/final/ldec_top.odb \
 	cts=$(BUILD)/ldec_top/cts.odb \
 	place=$(BUILD)/ldec_top/place.odb
 else
-$(error REVISION is base or eco800, not $(REVISION))
+$(error REVISION is base, eco800 or eco850, not $(REVISION))
 endif
 MEASURE_SLICE := $(MEASURE)/ldec_slice
 MEASURE_TOP := $(MEASURE)/ldec_top
@@ -74,9 +85,12 @@ verilate = mkdir -p $(3) && verilator --binary --timing -Wno-fatal -j $(MEASURE_
 	-f $(1) --top $(2) -Mdir $(3) > $(3)/build.log 2>&1 \
 	|| { tail -20 $(3)/build.log; echo "FAIL $(2): does not build, see $(3)/build.log"; exit 1; }
 
-.PHONY: measure-eco800
+.PHONY: measure-eco800 measure-eco850
 measure-eco800:
 	@$(MAKE) --no-print-directory measure REVISION=eco800
+
+measure-eco850:
+	@$(MAKE) --no-print-directory measure REVISION=eco850
 
 .PHONY: measure measure-data measure-flat measure-placements measure-clock measure-slvt measure-floorplan \
 	measure-pipeline

@@ -1,4 +1,4 @@
-# Hand-off views of both revisions and both levels, for chip integration
+# Hand-off views of the three revisions and both levels, for chip integration
 
 # A folder takes the views of stages already built and never starts the
 # flow: a missing stamp, an input changed since its stage ran or a missing
@@ -37,7 +37,7 @@ HANDOFF_TOP_EXTRACT_INPUTS = $(HANDOFF_TOP_DB) $(TOP_SLICE_LEF) $(PLATFORM_DIR)/
 	scripts/handoff_spef.tcl flow/ldec_top/setup.tcl flow/lib/common.tcl tools/tools.mk
 
 .PHONY: handoff handoff-base-slice handoff-base-top handoff-base-top-spef handoff-eco800-slice \
-	handoff-eco800-top
+	handoff-eco800-top handoff-eco850-slice handoff-eco850-top
 
 handoff-base-top-spef: private THREADS := $(HANDOFF_THREADS)
 handoff-base-top-spef:
@@ -81,7 +81,21 @@ handoff-eco800-top:
 		$(call handoff_views,ldec_top,$(ECO_TOP_FINAL_DIR),$(ECO_TOP_FINAL_DIR)/ldec_top.spef,\
 			constraints/ldec_top.func_800.sdc))
 
+# 850 MHz, with the base's shift-mode constraints
+handoff-eco850-slice:
+	$(call handoff_folder,eco850,ldec_slice,\
+		--stage $(ECO850_SLICE_FINAL) eco850-slice --stage $(ECO850_SLICE_VIEWS) eco850-slice-views \
+		$(call handoff_views,ldec_slice,$(ECO850_SLICE_FINAL_DIR),$(ECO850_SLICE_FINAL_DIR)/ldec_slice.spef,\
+			constraints/ldec_slice.func_850.sdc,$(ECO850_SLICE_VIEWS_DIR)))
+
+handoff-eco850-top:
+	$(call handoff_folder,eco850,ldec_top,\
+		--stage $(ECO850_TOP_FINAL) eco850-top \
+		$(call handoff_views,ldec_top,$(ECO850_TOP_FINAL_DIR),$(ECO850_TOP_FINAL_DIR)/ldec_top.spef,\
+			constraints/ldec_top.func_850.sdc))
+
 # one folder at a time, and so at most one layout run
 .NOTPARALLEL: handoff
-handoff: handoff-base-slice handoff-base-top handoff-eco800-slice handoff-eco800-top
-	@cat $(foreach revision,base eco800,$(foreach level,ldec_slice ldec_top,$(HANDOFF)/$(revision)/$(level)/MANIFEST))
+handoff: handoff-base-slice handoff-base-top handoff-eco800-slice handoff-eco800-top \
+		handoff-eco850-slice handoff-eco850-top
+	@cat $(foreach revision,base eco800 eco850,$(foreach level,ldec_slice ldec_top,$(HANDOFF)/$(revision)/$(level)/MANIFEST))

@@ -2,7 +2,8 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: ci ci-top-function ci-slice-function ci-early signoff signoff-slice signoff-top
+.PHONY: ci ci-top-function ci-slice-function ci-early signoff-slice signoff-slice-eco signoff-slice-eco850 \
+	signoff-top signoff-top-eco signoff-top-eco850
 
 # The test command, meant for make -j3. Function checks of each level
 # (testbench, coverage, mutants), the slice's flow through global placement
@@ -24,41 +25,91 @@ ci-early: slice-views
 	signoff run signoff/ldec_slice.toml --early $(BUILD)/ldec_slice/layout/global.def --out $(SIGNOFF_OUT)/ci_slice_early
 	signoff run signoff/ldec_top.toml --early $(BUILD)/ldec_top/synth/ldec_top.v --out $(SIGNOFF_OUT)/ci_top_early
 
-# Every level and revision from a clean checkout to GDS, the whole
-# sign-off of each, one at a time: the base slice, the revision's slice,
-# the base top and the revision's top, since a top's levels check and drop
-# analysis read its slice's run. A failed sign-off does not stop the later
-# ones, which are still worth reading. The project's own scripts run all
-# of them even when one fails: those that read no revision top's run go
-# beside the revision top's sign-off, once the base runs and the
-# revision's layouts are built, and measure-eco800 follows that run.
-# make signoff fails if any sign-off or script did. The runs write their
-# figures into runs/signoff.csv. make release runs the same sign-offs with
-# the release bars, which compare the figures with that record and let
-# nothing stand open.
+# Every level and revision from a clean checkout to GDS, and the whole
+# sign-off of each. A top's levels check and drop analysis read its slice's
+# run, so a top's sign-off waits for its slice's; otherwise the runs start
+# as soon as their layouts are built and go side by side, at most three at
+# a time with SIGNOFF_JOBS checks each, which keeps three tops within the
+# cores and memory. A failed sign-off does not stop the others, which are
+# still worth reading. The project's own scripts run even when a sign-off
+# fails: the scan and reset simulations once the layouts are built, and
+# each revision's measurements after its top's run. make signoff fails if
+# any sign-off or script did. The runs write their figures into
+# runs/signoff.csv, each its own rows as it ends; two runs that end in the
+# same second could lose one's rows, which git diff shows. make release runs the same sign-offs with the release
+# bars, which compare the figures with that record and let nothing stand
+# open.
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_CONFIGS := ldec_slice ldec_slice_eco ldec_top ldec_top_eco
-SIGNOFF_OWN_BESIDE := measure scan-sim scan-sim-eco800 xcheck
-SIGNOFF_OWN_AFTER := measure-eco800
+SIGNOFF_JOBS := 5
+SIGNOFF_CONFIGS := ldec_slice ldec_slice_eco ldec_slice_eco850 ldec_top ldec_top_eco ldec_top_eco850
+SIGNOFF_OWN := scan-sim scan-sim-eco800 scan-sim-eco850 xcheck measure measure-eco800 measure-eco850
 SIGNOFF_OWN_STATUS := $(SIGNOFF_OUT)/own.status
 
-# $(call own_scripts,TARGETS): each target in turn, its output in a log of
-# its own and a line 'TARGET STATUS' in the status file
-own_scripts = mkdir -p $(SIGNOFF_OUT) && for target in $(1); do \
-		$(MAKE) --no-print-directory $$target > $(SIGNOFF_OUT)/own_$$target.log 2>&1; \
-		echo "$$target $$?" >> $(SIGNOFF_OWN_STATUS); \
-		tail -3 $(SIGNOFF_OUT)/own_$$target.log; \
-	done
+# $(call own_script,TARGET): its output in a log of its own and a line
+# 'TARGET STATUS' in the status file
+own_script = mkdir -p $(SIGNOFF_OUT) && { $(MAKE) --no-print-directory $(1) > $(SIGNOFF_OUT)/own_$(1).log 2>&1; \
+	echo "$(1) $$?" >> $(SIGNOFF_OWN_STATUS); tail -3 $(SIGNOFF_OUT)/own_$(1).log; }
 
 # $(call signoff_run,CONFIG): the run's exit status goes beside its folder
 signoff_run = mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/$(1).status \
-	&& { signoff run signoff/$(1).toml -j 8 $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_OUT)/$(1).status; }
+	&& { signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_OUT)/$(1).status; }
 
-.PHONY: signoff-slice-eco signoff-top-eco release
-signoff: signoff-top-eco
-	@$(call own_scripts,$(SIGNOFF_OWN_AFTER))
+# The revision's stages find the base's final stages when make reads its
+# files, so each build is a make of its own.
+.PHONY: signoff release signoff-all signoff-build-slice signoff-build-eco-slice signoff-build-eco850-slice \
+	signoff-build-top signoff-build-eco-top signoff-build-eco850-top \
+	$(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) $(addprefix signoff-own-,$(SIGNOFF_OWN))
+
+signoff-build-slice:
+	$(MAKE) slice-final slice-views
+signoff-build-eco-slice: signoff-build-slice
+	$(MAKE) eco-slice
+signoff-build-eco850-slice: signoff-build-eco-slice
+	$(MAKE) eco850-slice
+signoff-build-top: signoff-build-slice
+	$(MAKE) top-final
+signoff-build-eco-top: signoff-build-top signoff-build-eco-slice
+	$(MAKE) eco-top
+signoff-build-eco850-top: signoff-build-eco-top signoff-build-eco850-slice
+	$(MAKE) eco850-top
+
+signoff-run-ldec_slice: signoff-build-slice
+	$(call signoff_run,ldec_slice)
+signoff-run-ldec_slice_eco: signoff-build-eco-slice
+	$(call signoff_run,ldec_slice_eco)
+signoff-run-ldec_slice_eco850: signoff-build-eco850-slice
+	$(call signoff_run,ldec_slice_eco850)
+signoff-run-ldec_top: signoff-build-top signoff-run-ldec_slice
+	$(call signoff_run,ldec_top)
+signoff-run-ldec_top_eco: signoff-build-eco-top signoff-run-ldec_slice_eco
+	$(call signoff_run,ldec_top_eco)
+signoff-run-ldec_top_eco850: signoff-build-eco850-top signoff-run-ldec_slice_eco850
+	$(call signoff_run,ldec_top_eco850)
+
+signoff-own-scan-sim: signoff-build-top
+	@$(call own_script,scan-sim)
+signoff-own-scan-sim-eco800: signoff-build-eco-top
+	@$(call own_script,scan-sim-eco800)
+signoff-own-scan-sim-eco850: signoff-build-eco850-top
+	@$(call own_script,scan-sim-eco850)
+signoff-own-xcheck: signoff-build-top
+	@$(call own_script,xcheck)
+signoff-own-measure: signoff-run-ldec_top
+	@$(call own_script,measure)
+signoff-own-measure-eco800: signoff-run-ldec_top_eco
+	@$(call own_script,measure-eco800)
+signoff-own-measure-eco850: signoff-run-ldec_top_eco850
+	@$(call own_script,measure-eco850)
+
+signoff-all: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) $(addprefix signoff-own-,$(SIGNOFF_OWN))
+
+# Three sign-offs and three other jobs at most; make -k so that a failed
+# build stops only what needs it.
+signoff:
+	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OWN_STATUS) $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_OUT)/$(config).status)
+	-$(MAKE) -k -j 6 --no-print-directory signoff-all SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 	@status=0; \
-	for target in $(SIGNOFF_OWN_BESIDE) $(SIGNOFF_OWN_AFTER); do \
+	for target in $(SIGNOFF_OWN); do \
 		result=$$(awk -v target=$$target '$$1 == target { print $$2 }' $(SIGNOFF_OWN_STATUS) 2>/dev/null); \
 		echo "signoff: $$target exit status $${result:-missing} ($(SIGNOFF_OUT)/own_$$target.log)"; \
 		test "$$result" = 0 || status=1; \
@@ -74,28 +125,23 @@ signoff: signoff-top-eco
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-signoff-slice: slice-final slice-views
+# One configuration alone, after its layout is built
+signoff-slice: signoff-build-slice
 	$(call signoff_run,ldec_slice)
-
-# The revision's stages find the base's final stages when make reads its
-# files, so each is made by a make of its own.
-signoff-slice-eco: signoff-slice
-	$(MAKE) eco-slice
+signoff-slice-eco: signoff-build-eco-slice
 	$(call signoff_run,ldec_slice_eco)
-
-signoff-top: signoff-slice-eco
-	$(MAKE) top-final
+signoff-slice-eco850: signoff-build-eco850-slice
+	$(call signoff_run,ldec_slice_eco850)
+signoff-top: signoff-build-top
 	$(call signoff_run,ldec_top)
+signoff-top-eco: signoff-build-eco-top
+	$(call signoff_run,ldec_top_eco)
+signoff-top-eco850: signoff-build-eco850-top
+	$(call signoff_run,ldec_top_eco850)
 
-signoff-top-eco: signoff-top
-	$(MAKE) eco-top
-	rm -f $(SIGNOFF_OWN_STATUS)
-	{ $(call own_scripts,$(SIGNOFF_OWN_BESIDE)); } & \
-	$(call signoff_run,ldec_top_eco); wait
-
-# The scripts that go beside the revision top's sign-off, alone
+# The project's own scripts alone
 .PHONY: signoff-own
 signoff-own:
 	rm -f $(SIGNOFF_OWN_STATUS)
-	@$(call own_scripts,$(SIGNOFF_OWN_BESIDE) $(SIGNOFF_OWN_AFTER))
+	@$(foreach target,$(SIGNOFF_OWN),$(call own_script,$(target));)
 	@cat $(SIGNOFF_OWN_STATUS)
