@@ -99,19 +99,22 @@ Clocks
      - Source
      - Base
      - eco800
+     - eco850
      - Scan shift
    * - ``clk``
      - port ``clk``
      - 1.2987 ns (770 MHz)
      - 1.25 ns (800 MHz)
+     - 1.176 ns (850 MHz)
      - 10 ns
    * - ``axil_clk``
      - ``clk`` divided by two in ``u_clock_reset``, defined on ``u_clock_reset.u_clock_div.u_clock_buffer/Y``
      - 2.5974 ns
      - 2.5 ns
+     - 2.352 ns
      - 20 ns
 
-Both revisions keep a setup uncertainty of 39 ps on ``clk`` and 78 ps on
+All three revisions keep a setup uncertainty of 39 ps on ``clk`` and 78 ps on
 ``axil_clk``, a hold uncertainty of 8 ps, and 5% OCV early and late on cells
 and nets. In scan shift the setup uncertainty is 300 ps on ``clk`` and
 600 ps on ``axil_clk``. Transfers between the two clocks are synchronous and
@@ -173,9 +176,9 @@ Port budgets
 A budget is the share of its clock's period taken outside the block, applied
 as the maximum input or output delay from the mean clock arrival at the port
 registers. The minimum delays are 0. The figures come from the constraints
-(``constraints/ldec_top.func.sdc``, ``.func_800.sdc`` and ``.shift.sdc``)
-and the sign-off limits (``signoff/ldec_top.limits.toml``,
-``signoff/ldec_top_eco.toml``).
+(``constraints/ldec_top.func.sdc``, ``.func_800.sdc``, ``.func_850.sdc``
+and ``.shift.sdc``) and the sign-off limits (``signoff/ldec_top.limits.toml``,
+``signoff/ldec_top_eco.toml``, ``signoff/ldec_top_eco850.toml``).
 
 .. list-table:: Port delays outside the block, functional mode
    :header-rows: 1
@@ -185,41 +188,49 @@ and the sign-off limits (``signoff/ldec_top.limits.toml``,
      - Share
      - Base (ps)
      - eco800 (ps)
+     - eco850 (ps)
    * - ``s_hyp_*``, ``m_lat_*``
      - ``clk``
      - 40%
      - 519.5
      - 500.0
+     - 470.4
    * - ``s_mv_*``
      - ``clk``
      - 45%
      - 584.4
      - 562.5
+     - 529.2
    * - ``s_bits_*``, ``s_axil_phase``
      - ``clk``
      - 50%
      - 649.4
      - 625.0
+     - 588.0
    * - ``s_ref_*``
      - ``clk``
      - 55%
      - 714.3
      - 687.5
+     - 646.8
    * - ``s_axil_*`` but ``s_axil_phase``
      - ``axil_clk``
      - 50%
      - 1,298.7
      - 1,250.0
+     - 1,176.0
    * - ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` of chains 0 to 32
      - ``clk``
      - 10%
      - 129.9
      - 125.0
+     - 117.6
    * - ``scan_in[33]``, ``scan_out[33]``
      - ``axil_clk``
      - 10%
      - 259.7
      - 250.0
+     - 235.2
 
 In scan shift every port keeps its functional share of the shift clocks
 (10 ns, and 20 ns on ``axil_clk``), and the scan and test ports take 50%.
@@ -362,9 +373,9 @@ own sign-off run of the same revision.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions into
-``build/handoff/REVISION/LEVEL/`` (``base`` or ``eco800``, ``ldec_slice`` or
-``ldec_top``). It takes them from the built stages and fails when a stage is
+``make handoff`` writes the views of the three revisions into
+``build/handoff/REVISION/LEVEL/`` (``base``, ``eco800`` or ``eco850``,
+``ldec_slice`` or ``ldec_top``). It takes them from the built stages and fails when a stage is
 not current or a view is missing, rather than running the flow. The only
 view it makes is the base top's SPEF, which it extracts from the final
 database, since the top's flow writes none. Each folder has a ``MANIFEST``
@@ -391,7 +402,7 @@ file it was copied from, and a ``README``.
      - SS, TT, FF
      - both
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - constraints (eco800: ``func_800`` and the base's shift mode)
+     - constraints (eco800 and eco850: ``func_800`` or ``func_850``, and the base's shift mode)
      - func, shift
      - both
    * - ``ldec_slice.lef``
@@ -433,6 +444,12 @@ netlist, layout and parasitics are new as well: they hold the 130 delay
 cells of the top's round 2 ahead of its input-port registers, and its GDS
 merges the revision's slice (the hashes in the two revisions' ``MANIFEST``
 files).
+
+In the 850 MHz revision the slice's netlist, layout, parasitics and timing
+models are new again (165 cells in a faster Vt), and its abstract is still
+the base's. The top's netlist, DEF and parasitics are the 800 MHz
+revision's, byte for byte, since its round made no edit. Its GDS merges
+the 850 MHz slice.
 
 Timing results
 --------------
@@ -509,6 +526,13 @@ Open items
   ends at FF are SRAM inputs inside the slices (+5.5 to +6.5 ps), with no
   top end among them. The base keeps +3.6 ps: its drivers must give at
   least that hold at these ports.
+* The layouts carry no spare cells. The fill and decap cells hold no
+  logic, so every functional change after tapeout needs new masks for all
+  layers. A change in metal only would need spare gates (a few of each
+  common function, with their inputs tied off) and spare flops placed
+  across each slice and the spine before routing, and a flow step that
+  connects them from an ECO netlist. That would be a change to the frozen
+  floorplan and placement, and is left to a later base revision.
 * The SRAMs need real macros with layout and timing at every corner, and
   the figures listed above must be measured again with them.
 * The parasitics have one RC corner, as the kit gives no others.

@@ -1,5 +1,15 @@
+Timing ECO revisions
+====================
+
+Two revisions are made from the frozen 770 MHz layout by timing ECOs on
+routed databases. The 800 MHz revision (this folder) starts from the base,
+and the 850 MHz revision (eco850/) starts from the 800 MHz revision's final
+databases. Neither changes RTL, netlist function, floorplan, macros, pins
+or the clock tree, and the disturbance limits below hold over both
+together.
+
 800 MHz revision
-================
+----------------
 
 The second revision of Sangeang-LDEC runs ``clk`` at 800 MHz (1.25 ns) and
 ``axil_clk`` at 2.5 ns. It is made by a timing ECO on the routed databases of
@@ -12,7 +22,7 @@ detailed route), places fill and writes the database, DEF, netlist and
 parasitics.
 
 Running
--------
+~~~~~~~
 
 ``make eco`` builds the slice's rounds first, then the slice's views of the
 revision (LEF, and Liberty at SS, TT and FF, each corner in a session of its
@@ -50,10 +60,10 @@ to a copy, because sign-off reads the committed constraints from the
 project's root and judges the comments on their exceptions there.
 
 Limits
-------
+~~~~~~
 
-Over all rounds of a level, counted against the frozen DEF by instance name
-with ``scripts/eco_disturbance.py``:
+Over all rounds of a level in both revisions, counted against the frozen
+DEF by instance name with ``scripts/eco_disturbance.py``:
 
 .. list-table::
    :header-rows: 1
@@ -88,9 +98,38 @@ cut short and one with an unreadable placement, and fails if any of them
 is counted.
 
 Trials on a copy
-----------------
+~~~~~~~~~~~~~~~~
 
 A copy of the base's build folder serves for trials: ``make BUILD=FOLDER
 eco-slice`` reads the frozen slice there and writes to ``FOLDER/eco``, and
 ``ECO_TOP_FROZEN=FOLDER/ldec_top`` names another frozen top. Sign-off reads
 such a copy with ``-D build=FOLDER``.
+
+850 MHz revision
+----------------
+
+The third revision runs ``clk`` at 850 MHz (1.176 ns) and ``axil_clk`` at
+2.352 ns, with the setup uncertainties of the base (39 and 78 ps) and the
+base's shift-mode constraints. At this period the slice misses setup at SS
+on the rANS lanes' state update (runs/eco850-rounds.rst), so its rounds
+repair setup, where the 800 MHz rounds only added hold margin.
+
+``make eco850`` works as ``make eco`` does, with the outputs under
+``build/eco850``. It first reads the 800 MHz slice at the new period with
+``eco850/read.tcl`` (``ldec_slice/start/func_SS.paths``: every end under
++30 ps at SS with its cell and wire delay and worst fanout, and the cells
+that the most of them share), and reads each round's result the same way.
+A round then swaps cells on the failing paths to a faster Vt
+(``eco850/lib.tcl``). Every kit cell has the same footprint and pins in
+RVT, LVT and SLVT, so a swap moves nothing. The incremental global route
+takes the detailed wires off the nets whose pins changed master, and the
+detailed router draws them again. SLVT fill joins the level's fill, as the
+fill next to an SLVT cell must carry its implant.
+
+``scripts/eco_disturbance.py`` counts each round of this revision after
+the 800 MHz rounds, against the frozen DEF, so its total is the total of
+both revisions. The sign-off configurations are
+``signoff/ldec_slice_eco850.toml`` and ``signoff/ldec_top_eco850.toml``,
+with the constraints ``constraints/*.func_850.sdc``, the frozen netlists
+in ``files.synth``, the frozen DEFs as ``[frozen]`` start, and the same
+goals.

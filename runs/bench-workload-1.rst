@@ -43,8 +43,10 @@ one beat in eight cycles and keep four entries.
      - 11,911
      - 8,220
 
-The second column is from ``build/lead/vl/Vldec_tb +test=workload`` in
-Verilator after the change, with ``random`` and ``starve`` passing as well. The
+The second column is from the testbench's ``+test=workload`` run in
+Verilator after the change, built in a scratch folder of the build tree (the
+binary that ``make bench`` now builds as ``build/sim/bench/obj/Vldec_tb``),
+with ``random`` and ``starve`` passing as well. The
 window over which the rate is taken is the testbench's steady state (from the
 first output beat of the last slice to start to the last beat of the first
 slice to end), so the start of a job, while rows 0 to 3 are filled, is not in

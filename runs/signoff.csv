@@ -37,6 +37,26 @@ ldec_slice_eco,setup_slack_ns,0.049499
 ldec_slice_eco,synth_cells,44102
 ldec_slice_eco,timed_endpoints,53714
 ldec_slice_eco,wire_length_um,404157
+ldec_slice_eco850,bench_cycles,8220
+ldec_slice_eco850,bench_lat_occupancy_pct,50
+ldec_slice_eco850,bench_sustained_rate_pct,99.9
+ldec_slice_eco850,bench_window_cycles,6122
+ldec_slice_eco850,bench_window_from_ns,38737.5
+ldec_slice_eco850,bench_window_to_ns,46682.6
+ldec_slice_eco850,cell_area_um2,7857.41
+ldec_slice_eco850,core_area_um2,32724.5
+ldec_slice_eco850,die_area_um2,34306.2
+ldec_slice_eco850,eco_added_moved_pct,0.634734
+ldec_slice_eco850,eco_resized_pct,0.374039
+ldec_slice_eco850,excepted_endpoints,0
+ldec_slice_eco850,exceptions,4
+ldec_slice_eco850,hold_slack_ns,0.005521
+ldec_slice_eco850,period_ns,1.176
+ldec_slice_eco850,power_mw,53.5398
+ldec_slice_eco850,setup_slack_ns,0.02779
+ldec_slice_eco850,synth_cells,44102
+ldec_slice_eco850,timed_endpoints,53714
+ldec_slice_eco850,wire_length_um,404157
 ldec_top,bench_cycles,8220
 ldec_top,bench_lat_occupancy_pct,50
 ldec_top,bench_sustained_rate_pct,99.9

@@ -27,20 +27,23 @@ ci-early: slice-views
 
 # Every level and revision from a clean checkout to GDS, and the whole
 # sign-off of each. A top's levels check and drop analysis read its slice's
-# run, so a top's sign-off waits for its slice's; otherwise the runs start
-# as soon as their layouts are built and go side by side, at most three at
-# a time with SIGNOFF_JOBS checks each, which keeps three tops within the
-# cores and memory. A failed sign-off does not stop the others, which are
-# still worth reading. The project's own scripts run even when a sign-off
-# fails: the scan and reset simulations once the layouts are built, and
-# each revision's measurements after its top's run. make signoff fails if
-# any sign-off or script did. The runs write their figures into
-# runs/signoff.csv, each its own rows as it ends; two runs that end in the
-# same second could lose one's rows, which git diff shows. make release runs the same sign-offs with the release
-# bars, which compare the figures with that record and let nothing stand
-# open.
+# run, so a top's sign-off waits for its slice's. A top's run holds about
+# 12 GB and a slice's up to 16 GB at SIGNOFF_JOBS checks, and a flat
+# measurement 14 GB, so the runs go in two lanes, each one run at a time:
+#   lane 1: base slice, 850 MHz slice, 850 MHz top
+#   lane 2: 800 MHz slice, base top, 800 MHz top
+# and the measurements follow one at a time, each after its top's run:
+# measure-eco850, measure, measure-eco800.
+# The scan and reset simulations run one after another once the layouts
+# are built. A failed sign-off does not stop the others, which are still
+# worth reading, and the project's own scripts run even when a sign-off
+# fails. make signoff fails if any sign-off or script did. The runs write
+# their figures into runs/signoff.csv, each its own rows as it ends; two
+# runs that end in the same second could lose one's rows, which git diff
+# shows. make release runs the same sign-offs with the release bars, which
+# compare the figures with that record and let nothing stand open.
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_JOBS := 5
+SIGNOFF_JOBS := 6
 SIGNOFF_CONFIGS := ldec_slice ldec_slice_eco ldec_slice_eco850 ldec_top ldec_top_eco ldec_top_eco850
 SIGNOFF_OWN := scan-sim scan-sim-eco800 scan-sim-eco850 xcheck measure measure-eco800 measure-eco850
 SIGNOFF_OWN_STATUS := $(SIGNOFF_OUT)/own.status
@@ -77,34 +80,33 @@ signoff-run-ldec_slice: signoff-build-slice
 	$(call signoff_run,ldec_slice)
 signoff-run-ldec_slice_eco: signoff-build-eco-slice
 	$(call signoff_run,ldec_slice_eco)
-signoff-run-ldec_slice_eco850: signoff-build-eco850-slice
+signoff-run-ldec_slice_eco850: signoff-build-eco850-slice signoff-run-ldec_slice
 	$(call signoff_run,ldec_slice_eco850)
-signoff-run-ldec_top: signoff-build-top signoff-run-ldec_slice
+signoff-run-ldec_top: signoff-build-top signoff-run-ldec_slice signoff-run-ldec_slice_eco
 	$(call signoff_run,ldec_top)
-signoff-run-ldec_top_eco: signoff-build-eco-top signoff-run-ldec_slice_eco
+signoff-run-ldec_top_eco: signoff-build-eco-top signoff-run-ldec_top
 	$(call signoff_run,ldec_top_eco)
 signoff-run-ldec_top_eco850: signoff-build-eco850-top signoff-run-ldec_slice_eco850
 	$(call signoff_run,ldec_top_eco850)
 
 signoff-own-scan-sim: signoff-build-top
 	@$(call own_script,scan-sim)
-signoff-own-scan-sim-eco800: signoff-build-eco-top
+signoff-own-scan-sim-eco800: signoff-build-eco-top signoff-own-scan-sim
 	@$(call own_script,scan-sim-eco800)
-signoff-own-scan-sim-eco850: signoff-build-eco850-top
+signoff-own-scan-sim-eco850: signoff-build-eco850-top signoff-own-scan-sim-eco800
 	@$(call own_script,scan-sim-eco850)
-signoff-own-xcheck: signoff-build-top
+signoff-own-xcheck: signoff-own-scan-sim-eco850
 	@$(call own_script,xcheck)
-signoff-own-measure: signoff-run-ldec_top
-	@$(call own_script,measure)
-signoff-own-measure-eco800: signoff-run-ldec_top_eco
-	@$(call own_script,measure-eco800)
 signoff-own-measure-eco850: signoff-run-ldec_top_eco850
 	@$(call own_script,measure-eco850)
+signoff-own-measure: signoff-run-ldec_top signoff-own-measure-eco850
+	@$(call own_script,measure)
+signoff-own-measure-eco800: signoff-run-ldec_top_eco signoff-own-measure
+	@$(call own_script,measure-eco800)
 
 signoff-all: $(addprefix signoff-run-,$(SIGNOFF_CONFIGS)) $(addprefix signoff-own-,$(SIGNOFF_OWN))
 
-# Three sign-offs and three other jobs at most; make -k so that a failed
-# build stops only what needs it.
+# make -k, so that a failed build stops only what needs it
 signoff:
 	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OWN_STATUS) $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_OUT)/$(config).status)
 	-$(MAKE) -k -j 6 --no-print-directory signoff-all SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"

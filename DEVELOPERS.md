@@ -24,8 +24,11 @@ a stage is redone when an input changes, not when its date does. One
 
 ## Sign-off
 
-Sign-off is the installed `signoff` command. One whole run at a time; a
-partial run (`--only`) gets its own `--out`, since a run empties its folder.
+Sign-off is the installed `signoff` command. By hand, one whole run at a
+time; a partial run (`--only`) gets its own `--out`, since a run empties its
+folder. `make signoff` is the exception: it runs the six configurations side
+by side as their layouts are built, each at a pinned count of checks, within
+the machine's cores and memory (signoff/signoff.mk).
 A level is signed off only on SIGNOFF PASS. Items that stay open are listed in
 `signoff/pending` with their reason.
 
