@@ -72,6 +72,37 @@ report_checks -path_delay min -group_path_count 20 -format end -digits 1 > $repo
 report_checks -path_delay max -format full_clock_expanded -digits 1 > $reports/$tag.worst_setup.rpt
 report_checks -path_delay min -format full_clock_expanded -digits 1 > $reports/$tag.worst_hold.rpt
 
+# Every end under 30 ps of hold at FF, in each group, since the hold report
+# lists only the 20 worst. The timer takes an unknown group name with a
+# warning for all groups, so each name is checked first.
+if {$corner eq "FF"} {
+    set hold_limit 30
+    set out [open $reports/$tag.hold_under$hold_limit.rpt w]
+    foreach group [sta::path_group_names] {
+        if {![sta::is_path_group_name $group]} {
+            puts "FAIL ${tag}_hold_under$hold_limit: no path group $group"
+            set passed 0
+            continue
+        }
+        set ends [find_timing_paths -path_delay min -path_group [list $group] -slack_max $hold_limit \
+            -group_path_count [expr {[sta::endpoint_count] + 1}] -endpoint_path_count 1 -sort_by_slack]
+        puts $out "# hold under $hold_limit ps, group $group, [llength $ends] ends"
+        foreach end $ends {
+            puts $out [format "%10.1f %s -> %s" [get_property $end slack] \
+                [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+        }
+        puts $out ""
+        set summary "worst hold under $hold_limit ps, group $group: [llength $ends] ends"
+        if {[llength $ends]} {
+            set worst [lindex $ends 0]
+            append summary ", [get_full_name [get_property $worst startpoint]] ->\
+                [get_full_name [get_property $worst endpoint]] slack [format %.1f [get_property $worst slack]]"
+        }
+        puts $summary
+    }
+    close $out
+}
+
 # Worst slack of each slice instance, inside it and across its boundary,
 # setup at SS and hold at FF. Each slice's cells start a path group of its
 # own, so that every endpoint keeps its worst path from each slice and from
