@@ -141,30 +141,38 @@ With the ``BUFx4_ASAP7_75t_R`` that the constraints assume, the trunk took
      - Limit
      - Base
      - eco800
+     - eco850
    * - ``clk`` to slice flops
      - 595 ps
+     - 465.1 to 500.4 ps, mean 482.2
      - 465.1 to 500.4 ps, mean 482.2
      - 465.1 to 500.4 ps, mean 482.2
    * - ``clk`` to top flops
      - 595 ps
      - 499.0 to 529.8 ps, mean 515.0
      - 499.0 to 529.8 ps, mean 515.0
+     - 499.0 to 529.8 ps, mean 515.0
    * - ``axil_clk`` to its flops
      - 714 ps
      - 473.8 to 477.2 ps
      - 473.8 to 477.2 ps
+     - 473.9 to 477.2 ps
    * - skew over the flops of both levels
      - 100 ps
+     - 64.7 ps
      - 64.7 ps
      - 64.7 ps
    * - slice clock pin to slice flops
      - 250 ps planned
      - 212 ps, 19.1 ps skew (slice sign-off 4)
      - as the base
+     - 212.2 ps, 19.1 ps skew (850 MHz slice sign-off)
 
 The figures come from ``make measure`` and ``make measure-eco800`` in clean
-rebuild 2 (runs/clean-rebuild-2.rst), on the sign-off runs' databases and
-parasitics (Own measurements, doc/measurements.rst). The 800 MHz revision
+rebuild 2 (runs/clean-rebuild-2.rst), and from ``make measure-eco850`` on
+the 850 MHz sign-off runs (runs/eco850-signoff-1.rst), on the sign-off
+runs' databases and parasitics (Own measurements, doc/measurements.rst).
+The 850 MHz revision keeps the same tree as well. The 800 MHz revision
 keeps the base's tree: the sign-off runs of both levels' revisions passed
 their frozen clock tree checks with 0 changes (runs/eco-rounds.rst). The clock
 reaches a slice's clock pin 282.5 to 296.3 ps after ``clk`` (the unbuffered
@@ -349,25 +357,31 @@ levels add. The figures below hold for this bump pattern only.
      - Limit
      - Base, 770 MHz
      - eco800, 800 MHz
+     - eco850, 850 MHz
    * - slice drop, VDD / VSS
      - 1.0%
      - 0.44% / 0.44%
      - 0.46% / 0.45%
+     - 0.49% / 0.47%
    * - top drop, VDD / VSS
      - 1.5%
      - 1.12% / 0.85%
      - 1.15% / 0.87%
+     - 1.20% / 0.91%
    * - slice power, workload run
      - none
      - 50.2 mW
      - 51.4 mW
+     - 53.5 mW
    * - block power, slices included, workload run
      - none
      - 413.6 mW
      - 423.9 mW
+     - 441.5 mW
 
 The workload is the testbench's sustained 4K run (``+test=workload``), at
-each revision's period. The slices' power at the top comes from the slice's
+each revision's period (1.176 ns at 850 MHz). The eco850 column comes from
+the 850 MHz sign-off runs (runs/eco850-signoff-1.rst). The slices' power at the top comes from the slice's
 own sign-off run of the same revision.
 
 Hand-off views
@@ -485,6 +499,18 @@ Timing results
      - +49.6 ps
      - +5.5 ps func, +5.5 ps shift
      - ``make measure-eco800``, after that run
+   * - ``ldec_slice``, eco850
+     - +27.8 ps
+     - +5.5 ps
+     - sign-off, ``signoff/ldec_slice_eco850.toml`` (runs/eco850-signoff-1.rst)
+   * - ``ldec_top``, eco850
+     - +94.6 ps
+     - +13.2 ps
+     - sign-off, ``signoff/ldec_top_eco850.toml`` (the same record)
+   * - both levels flat, eco850
+     - +27.8 ps
+     - +5.5 ps func, +5.5 ps shift
+     - ``make measure-eco850``, after those runs
 
 Each level's sign-off times the other level through views: the slice with
 the top's port budgets, the top with the slice's timing models. Flat timing
@@ -492,7 +518,9 @@ links both netlists with each level's parasitics, and reads hold inside a
 slice a little below the slice alone. ``placements.rpt`` of each
 measurement gives the worst setup at SS and hold at FF of every slice
 instance, inside it and across its boundary, in both modes. Every one of
-its 64 entries is positive in both revisions.
+its 64 entries is positive in all three revisions. At 850 MHz every slice
+instance has +27.8 ps of setup inside it, and the worst boundary entries
+are +160.0 ps of setup and +26.8 ps of hold.
 
 Typical-only SRAM models
 ------------------------
@@ -519,13 +547,41 @@ Open items
 ----------
 
 * Hold at the top's input-port registers rests on the budgets' minimum
-  input delay of 0 at the mean clock arrival. Flat timing read +3.6 ps at
-  FF at ``u_hyp_route.port_data[195]`` in the base, whose clock arrives
-  about 18 ps after the mean. The revision's round 2 added a delay cell
-  ahead of each such register, and in its flat timing the 20 worst clk
-  ends at FF are SRAM inputs inside the slices (+5.5 to +6.5 ps), with no
-  top end among them. The base keeps +3.6 ps: its drivers must give at
-  least that hold at these ports.
+  input delay of 0 at the mean clock arrival. Flat timing lists every end
+  under 30 ps of hold at FF (``hold_under30.rpt``). The worst input-port
+  ends are these, all at the top's port registers:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Revision
+       - func at FF
+       - shift at FF
+       - input-port ends under 30 ps, func / shift
+     * - base
+       - +4.8 ps, ``s_hyp_data[195]``
+       - +3.6 ps, ``s_hyp_data[195]``
+       - 714 / 752
+     * - eco800
+       - +27.0 ps, ``s_hyp_data[117]``
+       - +8.7 ps, ``s_hyp_data[117]``
+       - 3 / 732
+     * - eco850
+       - +11.6 ps, ``s_hyp_data[117]``
+       - +8.8 ps, ``s_hyp_data[117]``
+       - 600 / 731
+
+  The base and eco800 figures are from ``make measure-flat`` on the
+  sign-off runs of the working build folder, whose netlists and DEFs
+  equal Release 1.0's, and the eco850 ones from ``make measure-eco850``. The 800 MHz round 2 put its delay cells where func
+  mode read under 30 ps, so shift mode keeps less margin. The eco850 top
+  is the eco800 top, and the 15.4 ps between their func figures comes from the
+  reference of the port delays: ``at_mean_arrival`` takes the register
+  nearest the mean arrival (298.15 ps at FF in both), and the two flat
+  sessions took different registers, whose early arrivals are 292.6 and
+  277.1 ps. The design's worst hold stays inside the slices (+5.5 ps at
+  SRAM inputs). Drivers of these ports must give at least the hold above,
+  and the base's +3.6 ps in shift is the least.
 * The layouts carry no spare cells. The fill and decap cells hold no
   logic, so every functional change after tapeout needs new masks for all
   layers. A change in metal only would need spare gates (a few of each

@@ -20,6 +20,10 @@ layouts. The 800 MHz revision is measured by ``make measure-eco800`` (the
 same as ``make measure REVISION=eco800``) into ``build/measure_eco800``,
 from the runs of the two revision configurations and the ECO's final
 layouts, with the functional mode timed by ``constraints/ldec_top.func_800.sdc``.
+The 850 MHz revision is measured the same way by ``make measure-eco850``
+into ``build/measure_eco850``, with ``constraints/ldec_top.func_850.sdc``.
+Each flat session at FF also writes every end under 30 ps of hold, in each
+path group, to ``reports/flat_MODE_FF.hold_under30.rpt``.
 
 .. list-table:: Own measurements
    :header-rows: 1

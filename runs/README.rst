@@ -272,3 +272,30 @@ cells, taps and macros over the core.
      - 0
      - 7,841 / 7,857 slice, 5,843 / 5,851 top
      - 52.07% / 52.12% slice
+   * - `eco850-slice-1 <eco850-rounds.rst>`_
+     - 850 MHz round 1, 165 cells to a faster Vt, routed, GDS, views
+     - +19.7 (flow)
+     - 0
+     - +13.5 (+6.9 FF, flow)
+     - not run
+     - 0
+     - 7,857
+     - 52.12%
+   * - `eco850-top-1 <eco850-rounds.rst>`_
+     - 850 MHz round 1, no edits
+     - +74.8 (flow)
+     - 0
+     - +31.7 (+13.1 FF, flow)
+     - not run
+     - 0
+     - 5,851
+     - n/a
+   * - `eco850-signoff-1 <eco850-signoff-1.rst>`_
+     - whole sign-off of both 850 MHz configurations, SIGNOFF PASS (29 and 30 checks), make measure-eco850 PASS
+     - +27.8 slice, +94.6 top
+     - 0
+     - +5.5 slice, +13.2 top (FF)
+     - not read
+     - 0
+     - 7,857 slice, 5,851 top
+     - 52.12% slice

@@ -27,15 +27,16 @@ ci-early: slice-views
 
 # Every level and revision from a clean checkout to GDS, and the whole
 # sign-off of each. A top's levels check and drop analysis read its slice's
-# run, so a top's sign-off waits for its slice's. A top's run holds about
-# 12 GB and a slice's up to 16 GB at SIGNOFF_JOBS checks, and a flat
-# measurement 14 GB, so the runs go in two lanes, each one run at a time:
+# run, so a top's sign-off waits for its slice's. A top's run held 15 to
+# 24 GB at four checks at a time, a slice's up to 21 GB at eight, and a
+# flat measurement 14 GB, so the runs go in two lanes, each one run at a
+# time, at four checks:
 #   lane 1: base slice, 850 MHz slice, 850 MHz top
 #   lane 2: 800 MHz slice, base top, 800 MHz top
 # and the measurements follow one at a time, each after its top's run:
 # measure-eco850, measure, measure-eco800.
-# The scan and reset simulations run one after another once the layouts
-# are built. A failed sign-off does not stop the others, which are still
+# The scan and reset simulations run one after another once the 800 MHz
+# slice's run is over. A failed sign-off does not stop the others, which are still
 # worth reading, and the project's own scripts run even when a sign-off
 # fails. make signoff fails if any sign-off or script did. The runs write
 # their figures into runs/signoff.csv, each its own rows as it ends; two
@@ -43,7 +44,7 @@ ci-early: slice-views
 # shows. make release runs the same sign-offs with the release bars, which
 # compare the figures with that record and let nothing stand open.
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_JOBS := 6
+SIGNOFF_JOBS := 4
 SIGNOFF_CONFIGS := ldec_slice ldec_slice_eco ldec_slice_eco850 ldec_top ldec_top_eco ldec_top_eco850
 SIGNOFF_OWN := scan-sim scan-sim-eco800 scan-sim-eco850 xcheck measure measure-eco800 measure-eco850
 SIGNOFF_OWN_STATUS := $(SIGNOFF_OUT)/own.status
@@ -89,7 +90,7 @@ signoff-run-ldec_top_eco: signoff-build-eco-top signoff-run-ldec_top
 signoff-run-ldec_top_eco850: signoff-build-eco850-top signoff-run-ldec_slice_eco850
 	$(call signoff_run,ldec_top_eco850)
 
-signoff-own-scan-sim: signoff-build-top
+signoff-own-scan-sim: signoff-build-top signoff-run-ldec_slice_eco
 	@$(call own_script,scan-sim)
 signoff-own-scan-sim-eco800: signoff-build-eco-top signoff-own-scan-sim
 	@$(call own_script,scan-sim-eco800)
