@@ -243,8 +243,14 @@ measure-pipeline:
 		exit $$status
 
 # The small layout pictures that the README and doc/ show, made from each
-# level's final picture (make doc-pictures, then commit them).
+# level's final picture, and the 850 MHz slice's swapped cells over its
+# macros (make doc-pictures, then commit them).
 .PHONY: doc-pictures
 doc-pictures:
 	convert $(BUILD)/ldec_top/final.png -resize 800x -colors 64 -strip $(ROOT)/doc/layout.png
 	convert $(BUILD)/ldec_slice/final/ldec_slice.png -resize 600x -colors 64 -strip $(ROOT)/doc/slice_layout.png
+	python3 scripts/eco_swaps_picture.py --def $(BUILD)/eco850/ldec_slice/final/ldec_slice.def \
+		--edits $(BUILD)/eco850/ldec_slice/round1/eco850_1.edits \
+		--lef $(foreach master,fakeram_256x64 fakeram7_64x256 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(master).lef) \
+		--out $(BUILD)/eco850/ldec_slice/swaps.ppm
+	convert $(BUILD)/eco850/ldec_slice/swaps.ppm -strip $(ROOT)/doc/slice_eco850_swaps.png
