@@ -61,6 +61,23 @@ modes, 64 per-placement entries none negative (boundary setup at least
 slice flops and 473.9 to 477.2 ps on ``axil_clk``, skew 64.7 ps, SLVT 0.14%
 of the slice's cells and 0% of the top's, and slice utilization 52.12%.
 
+The functional rows of its per-placement table (``placements.rpt``). The
+shift rows read +5.5 ps of hold inside each slice, at least +26.8 ps
+across the boundary, and over 4 ns of setup.
+
+.. code-block:: text
+
+   mode     instance                            inside setup     inside hold  boundary setup   boundary hold
+   func_850 g_column[0].g_row[0].u_slice                27.8             5.5           219.2            66.4
+   func_850 g_column[0].g_row[1].u_slice                27.8             5.5           229.7            35.5
+   func_850 g_column[1].g_row[0].u_slice                27.8             5.5           160.0            26.8
+   func_850 g_column[1].g_row[1].u_slice                27.8             5.5           171.6            38.4
+   func_850 g_column[2].g_row[0].u_slice                27.8             5.5           190.5            37.6
+   func_850 g_column[2].g_row[1].u_slice                27.8             5.5           216.2            41.3
+   func_850 g_column[3].g_row[0].u_slice                27.8             5.5           293.1            49.8
+   func_850 g_column[3].g_row[1].u_slice                27.8             5.5           229.9            47.1
+   PASS placements: 64 entries, none negative
+
 ``make handoff-eco850-slice handoff-eco850-top`` wrote the revision's views
 (11 files for the slice, 7 for the top) into ``build/handoff/eco850``.
 
