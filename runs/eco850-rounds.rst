@@ -178,4 +178,10 @@ edit. The top's DEF and netlist are the 800 MHz revision's, byte for byte.
 Its GDS differs, as it holds the 850 MHz slice. The netlist is equal to
 the frozen one (``build/eco850/ldec_top/lec``).
 
+A round fails when legalization moved a cell or a cell was added, since
+a swap must do neither. That guard was seen to fail on a copy of the
+slice's round 1 with one ``insert_buffer`` after the swaps (run in a
+scratch folder outside the checkout, exit 1, "eco850_1: a Vt swap moved
+or added a cell").
+
 No second round was needed at either level.
