@@ -27,10 +27,10 @@ ci-early: slice-views
 
 # Every level and revision from a clean checkout to GDS, and the whole
 # sign-off of each. A top's levels check and drop analysis read its slice's
-# run, so a top's sign-off waits for its slice's. A top's run held 15 to
-# 24 GB at four checks at a time, a slice's up to 21 GB at eight, and a
-# flat measurement 14 GB, so the runs go in two lanes, each one run at a
-# time, at four checks:
+# run, so a top's sign-off waits for its slice's. A top's run held up to
+# 27 GB in its first half hour and 16 GB after, a slice's up to 21 GB, and
+# a flat measurement 14 GB, so the runs go in two lanes, each one run at a
+# time, at six checks:
 #   lane 1: base slice, 850 MHz slice, 850 MHz top
 #   lane 2: 800 MHz slice, base top, 800 MHz top
 # and the measurements follow one at a time, each after its top's run:
@@ -44,7 +44,7 @@ ci-early: slice-views
 # shows. make release runs the same sign-offs with the release bars, which
 # compare the figures with that record and let nothing stand open.
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_JOBS := 4
+SIGNOFF_JOBS := 6
 SIGNOFF_CONFIGS := ldec_slice ldec_slice_eco ldec_slice_eco850 ldec_top ldec_top_eco ldec_top_eco850
 SIGNOFF_OWN := scan-sim scan-sim-eco800 scan-sim-eco850 xcheck measure measure-eco800 measure-eco850
 SIGNOFF_OWN_STATUS := $(SIGNOFF_OUT)/own.status
@@ -57,6 +57,16 @@ own_script = mkdir -p $(SIGNOFF_OUT) && { $(MAKE) --no-print-directory $(1) > $(
 # $(call signoff_run,CONFIG): the run's exit status goes beside its folder
 signoff_run = mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/$(1).status \
 	&& { signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_OUT)/$(1).status; }
+
+# A top's run holds most memory in its first half hour, so two tops start
+# at least TOP_START_GAP seconds apart: a top takes the start lock, and
+# keeps it for that long or until its run ends.
+TOP_START_GAP := 2400
+TOP_START_LOCK := $(SIGNOFF_OUT)/top-start.lock
+signoff_top_run = mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)/$(1).status \
+	&& { flock 9; signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) & run=$$!; \
+		timeout $(TOP_START_GAP) tail --pid=$$run -f /dev/null; flock -u 9; \
+		wait $$run; echo $$? > $(SIGNOFF_OUT)/$(1).status; } 9> $(TOP_START_LOCK)
 
 # The revision's stages find the base's final stages when make reads its
 # files, so each build is a make of its own.
@@ -84,11 +94,11 @@ signoff-run-ldec_slice_eco: signoff-build-eco-slice
 signoff-run-ldec_slice_eco850: signoff-build-eco850-slice signoff-run-ldec_slice
 	$(call signoff_run,ldec_slice_eco850)
 signoff-run-ldec_top: signoff-build-top signoff-run-ldec_slice signoff-run-ldec_slice_eco
-	$(call signoff_run,ldec_top)
+	$(call signoff_top_run,ldec_top)
 signoff-run-ldec_top_eco: signoff-build-eco-top signoff-run-ldec_top
-	$(call signoff_run,ldec_top_eco)
+	$(call signoff_top_run,ldec_top_eco)
 signoff-run-ldec_top_eco850: signoff-build-eco850-top signoff-run-ldec_slice_eco850
-	$(call signoff_run,ldec_top_eco850)
+	$(call signoff_top_run,ldec_top_eco850)
 
 signoff-own-scan-sim: signoff-build-top signoff-run-ldec_slice_eco
 	@$(call own_script,scan-sim)
@@ -136,11 +146,11 @@ signoff-slice-eco: signoff-build-eco-slice
 signoff-slice-eco850: signoff-build-eco850-slice
 	$(call signoff_run,ldec_slice_eco850)
 signoff-top: signoff-build-top
-	$(call signoff_run,ldec_top)
+	$(call signoff_top_run,ldec_top)
 signoff-top-eco: signoff-build-eco-top
-	$(call signoff_run,ldec_top_eco)
+	$(call signoff_top_run,ldec_top_eco)
 signoff-top-eco850: signoff-build-eco850-top
-	$(call signoff_run,ldec_top_eco850)
+	$(call signoff_top_run,ldec_top_eco850)
 
 # The project's own scripts alone
 .PHONY: signoff-own
