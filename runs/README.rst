@@ -299,3 +299,12 @@ cells, taps and macros over the core.
      - 0
      - 7,857 slice, 5,851 top
      - 52.12% slice
+   * - `release-1.1-trial <release-1.1-trial.rst>`_
+     - two trials of ``make release`` with six configurations from new clones, stopped before their end; rebuilt netlists and DEFs equal Release 1.0's, trial 2: the three slices SIGNOFF PASS with the release bars, scan and reset simulations pass, tops not finished
+     - not read
+     - 
+     - not read
+     - not read
+     - 
+     - 
+     - 
