@@ -308,3 +308,12 @@ cells, taps and macros over the core.
      - 
      - 
      - 
+   * - `release-1.1 <release-1.1.rst>`_
+     - ``make release`` at 612db60 from a new clone with an empty build folder, 4 h 59 min 44 s: all six configurations SIGNOFF PASS with the release bars, own scripts exit 0, base and eco800 netlists and DEFs equal Release 1.0's
+     - +98.2 / +49.5 / +27.8 slice, +169.5 / +140.5 / +94.6 top
+     - 0
+     - +5.2 / +5.5 / +5.5 slice, +12.7 / +13.2 / +13.2 top (FF)
+     - not read
+     - 0
+     - 7,841 / 7,857 / 7,857 slice, 5,843 / 5,851 / 5,851 top
+     - 52.07% / 52.12% / 52.12% slice

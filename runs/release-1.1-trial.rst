@@ -4,7 +4,8 @@ Release 1.1 trials
 Release 1.1 is to be one ``make release`` from a new clone with an empty
 build folder: every level and all three revisions rebuilt to GDS, the six
 configurations signed off with the release bars, and the project's own
-scripts. It could not be made in the session that built the 850 MHz
+scripts. It was made later from commit 612db60 (runs/release-1.1.rst);
+this record keeps the two trials before it. It could not be made in the session that built the 850 MHz
 revision, as the revision's rows in ``runs/signoff.csv`` came from its
 sign-off runs at 05:08 UTC (runs/eco850-signoff-1.rst) and the run takes
 over four hours. Two trials of the new ``make signoff`` ran instead, each
