@@ -25,13 +25,23 @@ module ldec_hyp_route (
   logic [255:0] port_data;
   logic         enabled;
 
+  // A beat is taken when READY granted it, even if ENABLE has fallen since,
+  // because READY follows ENABLE two cycles late. granted lines up with the
+  // port register and holds READY from the cycle before the beat came.
+  logic [7:0] ready_seen;
+  logic [7:0] granted;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
       enabled <= 1'b0;
+      ready_seen <= '0;
+      granted <= '0;
     end else begin
       port_valid <= s_hyp_valid;
       enabled <= enable;
+      ready_seen <= s_hyp_ready;
+      granted <= ready_seen;
     end
   end
 
@@ -47,7 +57,8 @@ module ldec_hyp_route (
   logic [7:0] returned_free;
 
   for (genvar slice = 0; slice < 8; slice++) begin : g_credit
-    assign hit[slice] = port_valid && enabled && (port_tag == 3'(slice));
+    assign hit[slice] = port_valid && (enabled || granted[slice]) &&
+                         (port_tag == 3'(slice));
 
     ldec_credit #(
       .DEPTH (8)

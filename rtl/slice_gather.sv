@@ -132,8 +132,10 @@ module slice_gather #(
   assign vectors_ok = group != 4'd0 ||
                       (mvq_count != 3'd0 && {1'b0, mvq_count} + {3'b000, mv_valid} >= 4'(LANES));
 
-  assign issue = job_busy && warm == 2'd0 && row != job_rows && !streaming &&
-                 vectors_ok && hyp_ready && rows_ready && room_ok;
+  // No issue in the start cycle: job_busy is already up there while row and
+  // the admission checks still hold the previous job's values.
+  assign issue = job_busy && !job_start && warm == 2'd0 && row != job_rows &&
+                 !streaming && vectors_ok && hyp_ready && rows_ready && room_ok;
   assign group_issue = issue;
 
   always_ff @(posedge clk) begin

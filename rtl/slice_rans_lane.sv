@@ -106,8 +106,9 @@ module slice_rans_lane (
   //
   // The word taken by a renormalization is known only at the end of stage 2,
   // so the word index is advanced one cycle later from word_taken, and the
-  // word for this cycle is looked up at cur_index + word_taken. A symbol
-  // enters stage 2 only when a word is available, whether it needs one or not.
+  // word for this cycle is looked up at cur_index + word_taken. The next beat
+  // is loaded ahead, but it leaves the queue only once its first word has been
+  // taken, so a beat that the job ends without using stays queued for the next.
 
   logic [255:0] cur_data;
   logic cur_last;
@@ -124,6 +125,7 @@ module slice_rans_lane (
   logic cur_clk;
   logic take_word;
   logic finish;
+  logic cur_used;
 
   assign cur_spent = cur_valid && word_taken && (cur_index == 4'd15);
   assign past_end = ended || (cur_spent && cur_last);
@@ -143,7 +145,8 @@ module slice_rans_lane (
   end
 
   assign cur_load = !finish && !past_end && queue_ready && (cur_spent || !cur_valid);
-  assign queue_pop = cur_load;
+  assign cur_used = cur_valid && (cur_index != 4'd0 || word_taken);
+  assign queue_pop = cur_valid && cur_index == 4'd0 && word_taken;
 
   ldec_clock_gate u_cur_gate (
     .clk         (clk),
@@ -297,7 +300,20 @@ module slice_rans_lane (
   assign renorm = (product[31:16] == 16'd0);
   assign state_next = renorm ? {product[15:0], word} : product;
 
-  assign sym_valid = stage2_valid && word_avail;
+  // A symbol that takes no word does not wait for one. Whether it takes one
+  // is known late in the cycle, so a symbol held without a word is let
+  // through from a register in the cycle after.
+  logic skip_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip_word <= 1'b0;
+    end else begin
+      skip_word <= !job_start && stage2_valid && !fire2 && !renorm;
+    end
+  end
+
+  assign sym_valid = stage2_valid && (word_avail || skip_word);
   assign fire2 = sym_valid && sym_ready;
   assign sym_residual = stage2_mirror ? 6'd20 - {1'b0, stage2_count} : {1'b0, stage2_count} - 6'd20;
   assign sym_mean = stage2_mean;
@@ -392,7 +408,7 @@ module slice_rans_lane (
       state_error <= 1'b0;
     end else begin
       done <= finish;
-      bits_error <= (take_word && past_end) || (finish && !(ended || (cur_valid && cur_last)));
+      bits_error <= (take_word && past_end) || (finish && !(ended || (cur_used && cur_last)));
       state_error <= finish && ((state_a != STATE_FINAL) || (state_b != STATE_FINAL));
     end
   end
