@@ -272,7 +272,7 @@ Resets
      - top core on the fourth ``clk`` edge after ``rst_n`` rises, slices two edges later
    * - ``axil_rst_n``
      - AXI4-Lite slave and its registers
-     - 2 cycles of ``axil_clk`` (4 of ``clk``)
+     - 4 cycles of ``axil_clk`` (8 of ``clk``)
      - at most 16 ``clk`` edges after ``axil_rst_n`` rises
 
 Both resets are asynchronous and active low, and their minimum low times

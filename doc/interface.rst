@@ -33,7 +33,7 @@ on those edges only.
      - 4 cycles of ``clk``
    * - ``axil_rst_n``
      - AXI4-Lite slave and its registers
-     - 2 cycles of ``axil_clk`` (4 of ``clk``)
+     - 4 cycles of ``axil_clk`` (8 of ``clk``)
 
 Both resets are asynchronous, active low inputs. Each is synchronized into its
 own domain with asynchronous assertion and synchronous release, and then passes
@@ -42,6 +42,16 @@ and the release only on a clock edge. The internal resets are synchronous. The
 core logic of the top leaves reset on the fourth ``clk`` edge after ``rst_n``
 rises, and the slices two edges later. The AXI4-Lite logic leaves reset at most
 16 ``clk`` edges after ``axil_rst_n`` rises.
+
+The assertion of ``axil_rst_n`` takes longer to reach the AXI4-Lite slave. Its
+synchronizer passes it on at once and the next register at the first ``clk``
+edge after the fall. The register that carries it towards the ``axil_clk``
+domain loads only at a falling edge of ``axil_clk``, which is the second or
+third ``clk`` edge. The AXI4-Lite reset follows at the next rising edge of
+``axil_clk`` (the third or fourth), and the slave's registers clear at the
+rising edge after that, the fifth or sixth ``clk`` edge. At the worst phase the
+path takes six ``clk`` edges (three ``axil_clk`` cycles), and the minimum low
+time adds one ``axil_clk`` cycle of margin.
 
 The divider is never held in reset, so ``axil_clk`` keeps running through every
 reset. When the synchronized ``axil_rst_n`` is released in the ``clk`` domain, the
@@ -59,17 +69,20 @@ have been released once with ``test_mode`` low.
 A reset of one domain alone clears only that domain:
 
 * ``rst_n`` alone clears the slices, the spine, the stream ports, the core's
-  error flags and counters, and ``CTRL.ENABLE``. Every stream ready is low while
-  the core is in reset and until software sets ``CTRL.ENABLE`` again. The
-  AXI4-Lite slave keeps working. While the core is in reset (``STATUS.CORE_RESET``
-  is 1, which includes the slices' own registered reset), writes to ``CTRL``,
-  ``JOB_START`` and ``TBL_DATA`` are answered with SLVERR, change nothing and set
-  ``ERROR.REFUSED``.
+  error flags and counters, and ``CTRL.ENABLE``. The tables keep their
+  contents. Every stream ready stays low after the reset until software sets
+  ``CTRL.ENABLE`` again. The AXI4-Lite slave keeps working. While the core is
+  in reset (``STATUS.CORE_RESET`` is 1, which includes the slices' own
+  registered reset), writes to ``CTRL``, ``JOB_START`` and ``TBL_DATA`` are
+  answered with SLVERR, change nothing and set ``ERROR.REFUSED``.
 * ``axil_rst_n`` alone clears the AXI4-Lite slave and the registers that it holds
-  (``JOB_ROWS``, ``TBL_ADDR``, the table staging word, ``ERROR.REFUSED``). While it
-  is asserted ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
-  ``s_axil_bvalid`` and ``s_axil_rvalid`` are low, and a transaction in progress is
-  dropped. Decoding goes on.
+  (``JOB_ROWS``, ``TBL_ADDR``, the table staging word, ``ERROR.REFUSED``). From
+  the sixth rising edge of ``clk`` after ``axil_rst_n`` falls until the AXI4-Lite
+  logic leaves reset, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+  ``s_axil_bvalid`` and ``s_axil_rvalid`` are low, and a transaction in progress
+  is dropped. A transaction accepted before that edge whose response is not
+  taken by that edge is dropped too, with no response, although a write may
+  already have taken effect. Decoding goes on.
 
 After any core reset, each source must be flushed and positioned at the start of
 a job (the bitstream at a chunk header) before software sets ``CTRL.ENABLE``.
@@ -91,8 +104,11 @@ readies. The block reserves room for the beats that it has granted:
 beyond those already accepted, which covers a beat in each of cycles ``c-1``,
 ``c`` and ``c+1`` around a fall. A beat that arrives for a slice with no room
 left (a producer that ignored the rule) is dropped and sets ``ERROR.OVERRUN``.
-All readies are low while the core is in reset or ``CTRL.ENABLE`` is 0, and a
-beat presented then is dropped.
+All readies fall within two cycles of a core reset or of ``CTRL.ENABLE`` being
+cleared. A beat that ``READY`` granted (``READY[s]`` high in the cycle before) is
+taken even when ``ENABLE`` has been cleared since. A beat presented while
+``ENABLE`` is 0 that ``READY`` did not grant is dropped without a flag, and so is
+a beat presented while the core is in reset.
 
 ``s_bits_`` is an AXI4-Stream slave. ``s_bits_tready`` is high whenever the core
 is out of reset and ``CTRL.ENABLE`` is 1, and stays high through every chunk.
@@ -333,9 +349,9 @@ A fill beat holds four 64-bit words of one reference row, word ``i`` in bits
 Each slice takes the reference rows of a job in order, row 0 first, and each
 row's 64 beats before the next row's. A fill beat whose row slot is not the
 filling row's number modulo 8 is counted but not written, and sets the slice's
-``REF`` error flag. Beats may be sent before the job starts. They wait in the
-slice until the row's slot is free: row ``F`` is written only while the slice
-decodes row ``F-4`` or later, because row ``F-8`` is read up to row ``F-5``.
+``REF`` error flag. A fill beat waits in the slice until its row's slot is
+free: row ``F`` is written only while the slice decodes row ``F-4`` or later,
+because row ``F-8`` is read up to row ``F-5``.
 
 Decoded latents
 ~~~~~~~~~~~~~~~
@@ -343,8 +359,9 @@ Decoded latents
 A beat holds 32 decoded INT8 latents: bytes 0 to 15 are channels ``16*k`` to
 ``16*k+15`` of the even column ``2*j`` of the pair, bytes 16 to 31 the same
 channels of the odd column ``2*j+1``, where ``j`` is ``m_lat_tag[13:11]`` and
-``k`` is ``m_lat_tag[16:14]``. Each slice sends its beats in decode order. Beats
-of different slices interleave in a free order, with round-robin arbitration at
+``k`` is ``m_lat_tag[16:14]``. A beat, once presented, holds its tag and data
+until it is taken. Each slice sends its beats in decode order. Beats of
+different slices interleave in a free order, with round-robin arbitration at
 each column of the spine.
 
 Decoding
@@ -359,8 +376,10 @@ column pair ``j`` from 0 to 7, both lanes decode channels 0 to 127 of their
 position, so a lane decodes ``1024 * JOB_ROWS`` symbols. For one job a slice takes
 ``16 * JOB_ROWS`` motion vectors, ``128 * JOB_ROWS`` hyperprior beats,
 ``64 * JOB_ROWS`` fill beats and a substream per lane, and sends
-``64 * JOB_ROWS`` latent beats. The job ends when the last beat has left the
-slice, and the slice's busy flag then falls.
+``64 * JOB_ROWS`` latent beats. The vectors, hyperprior beats, fill beats and
+substream of a job may reach an idle slice before its ``JOB_START`` and are kept
+for that job. The job ends when the last beat has left the slice, and the
+slice's busy flag then falls.
 
 Reference and motion
 ~~~~~~~~~~~~~~~~~~~~
@@ -450,9 +469,12 @@ it is odd. To decode with state ``x`` and row ``C``:
 The decoded latent is ``clamp(v + mean, -128, 127)``.
 
 When a lane has decoded its last symbol of the job, it drops the rest of its
-current payload beat. If that beat was not the last beat of a chunk marked as
-the substream's last, the slice's ``BITS`` error flag is set. If the lane needs a
-word after the end of such a marked chunk, it takes 0 and sets the same flag.
+current payload beat. The current payload beat is the one that held the last
+word the lane took. The lane waits for no word that it does not take, and later
+beats stay queued for its next job. If that beat was not the last beat of a
+chunk marked as the substream's last, the slice's ``BITS`` error flag is set. If
+the lane needs a word after the end of such a marked chunk, it takes 0 and sets
+the same flag.
 If a state is not ``0x00010000`` at the end of the job, the slice's ``STATE``
 error flag is set. None of these stops the job.
 
@@ -462,7 +484,9 @@ AXI4-Lite registers
 The slave handles one transaction at a time. When a read and a write are both
 waiting, the write is taken first, and the read then returns the written value.
 ``s_axil_wstrb`` is ignored: every write sets all 32 bits. Address bits ``[1:0]`` are ignored, because every register is a 32-bit word. An address outside the
-map answers DECERR, and a read of a write-only register returns 0.
+map answers DECERR, and a read of a write-only register returns 0. A write to a
+read-only register is answered OKAY and changes nothing. A write takes effect
+before its response, so every later transaction sees it.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -535,14 +559,19 @@ reset clears them and an AXI4-Lite reset does not.
 A slice counts as busy from the acceptance of its ``JOB_START`` write until its
 job ends. ``JOB_START`` is answered with SLVERR, and starts nothing, when the core
 is in reset, ``ENABLED`` is 0, ``JOB_ROWS`` is 0, or any selected slice is busy.
-Otherwise every selected slice starts a job of ``JOB_ROWS`` rows.
+Otherwise every selected slice starts a job of ``JOB_ROWS`` rows. A
+``JOB_START`` with no bit set starts nothing and, unless refused for the reasons
+above, is answered OKAY. Every write answered with SLVERR sets
+``ERROR.REFUSED``.
 
 Tables are loaded through a window. ``TBL_ADDR`` selects the table (0 and 1: the
 CDF tables of lanes 0 and 1, 3: the coefficients), the row (0 to 63 for a CDF
 table, 0 to 127 for the coefficients) and the word of the row. Each write to
 ``TBL_DATA`` stores one word and advances the word field. A CDF row has eight
 words, word ``j`` being bits ``[32*j+31:32*j]`` of the row, and a coefficient row
-two. The write of a row's last word writes the whole row into that table in
+two. For the coefficients the word field must be 0 or 1. A row must be written
+in order from word 0, without a ``TBL_ADDR`` write in between, or its content is
+free. The write of a row's last word writes the whole row into that table in
 every slice and sets the word field back to 0. A write to ``TBL_DATA`` is
 answered with SLVERR, changes nothing and sets ``ERROR.REFUSED`` when the core
 is in reset, any slice is busy, table 2 is selected, or a CDF row above 63 is
@@ -572,8 +601,8 @@ Where requests meet
      - SLVERR, no slice started, ``ERROR.REFUSED`` set
    * - A chunk for a lane that does not exist
      - Payload dropped, ``ERROR.BITS_LANE`` set
-   * - A beat for a slice while the core is in reset
-     - Dropped; all readies are low then
+   * - A beat for a slice while the core is in reset, or one that ``READY`` did not grant while ``CTRL.ENABLE`` is 0
+     - Dropped, no flag
    * - A beat for a slice with no room
      - Dropped, ``ERROR.OVERRUN`` set
    * - Beats of two slices for ``m_lat_`` in one cycle

@@ -205,7 +205,11 @@ register). With four entries and three of them reserved, the producer could
 refill only after three beats had been used, and the slice then waited about
 eight cycles in every 24, which the first workload run showed as a sustained
 rate of 70.6%. With eight entries the credits cover the loop and the rate is
-99.9% (see runs/).
+99.9% (see runs/). The testbench takes both figures on the workload's first
+job, 6 rows on all eight slices, from the first latent beat of the last slice
+to start to the last beat of the first slice to end. A whole stripe also waits
+at its start while rows 0 to 3 are filled through the one fill port, which
+this window leaves out.
 
 For the bitstream, ``s_bits_lane_ready`` works the same way in units of a
 four-beat chunk, with one more rule: two headers for one lane must be at least
