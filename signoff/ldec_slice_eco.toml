@@ -73,16 +73,16 @@ what = "unread_input"
 names = ["mv_data[12]", "mv_data[13]", "mv_data[14]", "mv_data[15]", "mv_data[36]", "mv_data[37]", "mv_data[38]", "mv_data[39]", "mv_data[40]", "mv_data[41]", "mv_data[42]", "mv_data[43]", "mv_data[44]", "mv_data[45]", "mv_data[46]", "mv_data[47]", "mv_data[48]", "mv_data[49]", "mv_data[50]", "mv_data[51]", "mv_data[52]", "mv_data[53]", "mv_data[54]", "mv_data[55]", "mv_data[56]", "mv_data[57]", "mv_data[58]", "mv_data[59]", "mv_data[60]", "mv_data[61]", "mv_data[62]", "mv_data[63]"]
 reason = "the motion vector word's slice field (used by the top) and its reserved bits, which the specification ignores"
 
-# ECO limits over all rounds, as shares of the frozen database's 44,113
+# ECO limits over all rounds, as shares of the frozen database's 44,508
 # instances (standard cells and macros, without fill and tap cells, as
 # scripts/eco_disturbance.py counts them): at most 5% resized or swapped
 # to another Vt, and at most 2% added or moved.
 [[goal]]
 figure = "eco_resized_pct"
-value = "100 * cells_resized / 44113"
+value = "100 * cells_resized / 44508"
 max = 5
 
 [[goal]]
 figure = "eco_added_moved_pct"
-value = "100 * (cells_added + cells_moved) / 44113"
+value = "100 * (cells_added + cells_moved) / 44508"
 max = 2

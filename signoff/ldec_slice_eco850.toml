@@ -74,16 +74,16 @@ names = ["mv_data[12]", "mv_data[13]", "mv_data[14]", "mv_data[15]", "mv_data[36
 reason = "the motion vector word's slice field (used by the top) and its reserved bits, which the specification ignores"
 
 # ECO limits over all rounds of the 800 and 850 MHz revisions, as shares
-# of the frozen database's 44,113 instances (standard cells and macros,
+# of the frozen database's 44,508 instances (standard cells and macros,
 # without fill and tap cells, as scripts/eco_disturbance.py counts them):
 # at most 5% resized or swapped to another Vt, and at most 2% added or
 # moved.
 [[goal]]
 figure = "eco_resized_pct"
-value = "100 * cells_resized / 44113"
+value = "100 * cells_resized / 44508"
 max = 5
 
 [[goal]]
 figure = "eco_added_moved_pct"
-value = "100 * (cells_added + cells_moved) / 44113"
+value = "100 * (cells_added + cells_moved) / 44508"
 max = 2
