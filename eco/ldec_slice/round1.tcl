@@ -41,7 +41,7 @@ report_checks -path_delay max -scenes SS -group_path_count 20 -digits 1 > $build
 report_checks -path_delay min -scenes FF -group_path_count 20 -digits 1 > $build/before.hold_FF.rpt
 
 # At 800 MHz the routed slice of the 52% outline still meets setup at SS
-# (+38.6 ps), and every port path keeps over 200 ps. Hold at FF is the
+# (+55.5 ps), and every port path keeps over 200 ps. Hold at FF is the
 # thin side: sign-off read 1.7 ps less hold than the flow on the previous
 # outline, and hold inside the slice reads 4 to 6 ps less when the top is
 # timed flat. Every end under hold_target at FF therefore gets one delay

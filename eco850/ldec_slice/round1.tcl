@@ -39,11 +39,11 @@ foreach corner $repair_corners {
 report_checks -path_delay max -scenes SS -group_path_count 20 -digits 1 > $build/before.setup_SS.rpt
 report_checks -path_delay min -scenes FF -group_path_count 20 -digits 1 > $build/before.hold_FF.rpt
 
-# At 1176 ps the 800 MHz slice misses setup at SS by 35 ps on 134 ends, all
-# in the two rANS lanes (stage2_base to state_a and state_b, state_read to
-# stage2_freq and stage2_base). These paths are 35 to 40 cells deep, wire
-# is 1% of their delay and their worst stage is a fanout of 21, so the
-# cause is cell delay, not distance. Every cell keeps its footprint and
+# At 1176 ps the 800 MHz slice misses setup at SS by 18.5 ps on 38 ends,
+# all in the two rANS lanes (stage2_slot and stage2_base to state_a,
+# state_b and state_read). These paths are about 30 cells deep, wire is
+# under 1% of their delay and their largest fanout is 8, so the cause is
+# cell delay, not distance. Every cell keeps its footprint and
 # pins in a faster Vt (RVT to LVT, LVT to SLVT), so a swap needs no move
 # and no new wire. Each end under setup_target gets the swaps of its
 # slowest cells until their estimated gain covers its deficit, and the
