@@ -164,7 +164,6 @@ module ldec_tb;
   axil_out_t axil_now = '0;
   axil_out_t axil_before = '0;
   int axil_edge_cycle = -1;
-  int axil_edges = 0;
 
   always @(negedge clk) begin : sampler
     cycle = cycle + 1;
@@ -175,7 +174,6 @@ module ldec_tb;
                 s_axil_rvalid, s_axil_rresp, s_axil_rdata};
     if (phase_before === 1'b0 && phase_now === 1'b1) begin
       axil_edge_cycle = cycle;
-      axil_edges = axil_edges + 1;
     end
     check_phase();
     check_axil_outputs();
@@ -222,47 +220,44 @@ module ldec_tb;
 
   // AXI4-Lite outputs
   //
-  // They change only at clk edges where s_axil_phase rises. During an
-  // AXI4-Lite reset, from the third axil_clk edge after assertion up to the
-  // second after release, the readies and both response valids are low. Away
-  // from a reset, no response comes without a request. The power-up reset is
-  // judged from its end only (see power_up).
+  // They change only at clk edges where s_axil_phase rises. Tick c shows the
+  // outputs launched at rising edge c, and axil_rst_n driven at tick c changes
+  // in the middle of cycle c, so edge c+1 is the first to see it (the power-up
+  // assertion counts as tick 0). The readies and response valids are judged
+  // low from the tick of the sixth edge after the assertion through the tick
+  // of the release. The slave leaves reset at an edge that the bench cannot
+  // see, at most 16 edges after the release, so from the tick after the
+  // release a response must answer a request accepted after the release.
 
   bit write_outstanding = 1'b0;
   bit read_outstanding = 1'b0;
-  bit axil_reset_window = 1'b0;
-  int axil_quiet_until = -1;
-  int quiet_from_edge = 0;
-  int quiet_to_edge = 0;
-  bit quiet_seen = 1'b0;
-  bit axil_power_up = 1'b0;
+  int axil_reset_cycle = 0;
+  int axil_release_cycle = -1;
+  int axil_low_samples = 0;
 
   function automatic void check_axil_outputs();
-    if (!phase_checking) begin
-      return;
-    end
-    if (!axil_power_up && axil_now !== axil_before && !(phase_before === 1'b0 && phase_now === 1'b1)) begin
+    if (phase_checking && axil_now !== axil_before && !(phase_before === 1'b0 && phase_now === 1'b1)) begin
       fail($sformatf("AXI4-Lite outputs changed at a clk edge where s_axil_phase did not rise (%h to %h)",
                      axil_before, axil_now));
     end
-    if (axil_reset_window && axil_edges >= quiet_from_edge && axil_edges <= quiet_to_edge) begin
-      quiet_seen = 1'b1;
-      if (axil_now.awready !== 1'b0 || axil_now.wready !== 1'b0 || axil_now.arready !== 1'b0 ||
-          axil_now.bvalid !== 1'b0 || axil_now.rvalid !== 1'b0) begin
-        fail($sformatf("AXI4-Lite readies or response valids not low in reset (awready %b wready %b arready %b bvalid %b rvalid %b)",
-                       axil_now.awready, axil_now.wready, axil_now.arready, axil_now.bvalid, axil_now.rvalid));
+    if (axil_rst_n !== 1'b1) begin
+      if (cycle >= axil_reset_cycle + 6) begin
+        axil_low_samples = axil_low_samples + 1;
+        if (axil_now.awready !== 1'b0 || axil_now.wready !== 1'b0 || axil_now.arready !== 1'b0 ||
+            axil_now.bvalid !== 1'b0 || axil_now.rvalid !== 1'b0) begin
+          fail($sformatf("AXI4-Lite readies or response valids not low %0d edges after axil_rst_n fell (awready %b wready %b arready %b bvalid %b rvalid %b)",
+                         cycle - axil_reset_cycle, axil_now.awready, axil_now.wready, axil_now.arready,
+                         axil_now.bvalid, axil_now.rvalid));
+        end
       end
-    end
-    if (axil_reset_window && cycle > axil_quiet_until && axil_rst_n === 1'b1) begin
-      axil_reset_window = 1'b0;
-      axil_power_up = 1'b0;
-    end
-    if (!axil_reset_window) begin
+    end else begin
       if (axil_now.bvalid === 1'b1 && !write_outstanding) begin
-        fail("s_axil_bvalid high with no write outstanding");
+        fail($sformatf("s_axil_bvalid high with no write accepted since the AXI4-Lite reset (released in cycle %0d)",
+                       axil_release_cycle));
       end
       if (axil_now.rvalid === 1'b1 && !read_outstanding) begin
-        fail("s_axil_rvalid high with no read outstanding");
+        fail($sformatf("s_axil_rvalid high with no read accepted since the AXI4-Lite reset (released in cycle %0d)",
+                       axil_release_cycle));
       end
     end
   endfunction
@@ -829,9 +824,13 @@ module ldec_tb;
   //
   // The master acts only at ticks right after a rising edge of s_axil_phase.
   // A handshake at that edge is judged from the outputs seen in the tick
-  // before it, which held for the whole axil_clk cycle.
+  // before it, which held for the whole axil_clk cycle. Its own reset acts at
+  // its first edge after axil_rst_n falls, so a valid that is high at the fall
+  // is still seen by the slave at that edge.
 
   bit axil_abort = 1'b0;
+  bit axil_master_reset_done = 1'b1;
+  bit axil_reset_readies = 1'b0;
   int axil_busy = 0;
   bit axil_random = 1'b0;
   int axil_launch_cycle = -1;
@@ -842,8 +841,13 @@ module ldec_tb;
   task automatic axil_wait_edge();
     do begin
       @(tick);
-    end while (axil_edge_cycle != cycle && !axil_abort);
+    end while (axil_edge_cycle != cycle);
   endtask
+
+  // In reset from the master's first edge after the tick of the assertion
+  function automatic bit axil_master_in_reset();
+    return axil_abort && cycle > axil_reset_cycle;
+  endfunction
 
   task automatic axil_idle();
     s_axil_awvalid = 1'b0;
@@ -874,11 +878,12 @@ module ldec_tb;
     int w_wait;
     int ar_wait;
     int edges;
+    bit aborted;
     axil_busy = axil_busy + 1;
     write_resp = 2'bxx;
     read_data = 'x;
     read_resp = 2'bxx;
-    if (axil_edge_cycle != cycle) begin
+    if (axil_edge_cycle != cycle || cycle <= axil_release_cycle) begin
       axil_wait_edge();
     end
     aw_open = do_write;
@@ -890,15 +895,10 @@ module ldec_tb;
     aw_wait = axil_random ? $urandom_range(2, 0) : 0;
     w_wait = axil_random ? $urandom_range(2, 0) : 0;
     ar_wait = axil_random ? $urandom_range(2, 0) : 0;
-    if (do_write) begin
-      write_outstanding = 1'b1;
-    end
-    if (do_read) begin
-      read_outstanding = 1'b1;
-    end
     axil_launch_cycle = cycle;
     edges = 0;
-    while (!axil_abort && (aw_open || w_open || b_open || ar_open || r_open)) begin
+    aborted = 1'b0;
+    while (aw_open || w_open || b_open || ar_open || r_open) begin
       s_axil_awvalid = aw_open && aw_wait == 0;
       s_axil_awaddr = write_address;
       s_axil_wvalid = w_open && w_wait == 0;
@@ -909,7 +909,8 @@ module ldec_tb;
       s_axil_araddr = read_address;
       s_axil_rready = r_open && !hold_response && (!axil_random || $urandom_range(3, 0) != 0);
       axil_wait_edge();
-      if (axil_abort) begin
+      if (axil_master_in_reset()) begin
+        aborted = 1'b1;
         break;
       end
       if (axil_before.bvalid === 1'b1 && (aw_open || w_open) && do_write) begin
@@ -927,6 +928,7 @@ module ldec_tb;
       if (do_write && !aw_open && !w_open && !accepted) begin
         accepted = 1'b1;
         axil_accept_cycle = cycle;
+        write_outstanding = 1'b1;
       end
       if (s_axil_bready && axil_before.bvalid === 1'b1) begin
         b_open = 1'b0;
@@ -936,6 +938,7 @@ module ldec_tb;
       if (s_axil_arvalid && axil_before.arready === 1'b1) begin
         ar_open = 1'b0;
         axil_address_cycle = cycle;
+        read_outstanding = 1'b1;
       end
       if (s_axil_rready && axil_before.rvalid === 1'b1) begin
         r_open = 1'b0;
@@ -953,11 +956,12 @@ module ldec_tb;
         break;
       end
     end
-    axil_idle();
-    if (axil_abort) begin
+    if (aborted) begin
       axil_aborted = axil_aborted + 1;
+    end else begin
+      axil_idle();
     end
-    if (axil_abort || edges > 400) begin
+    if (edges > 400) begin
       write_outstanding = 1'b0;
       read_outstanding = 1'b0;
     end
@@ -1073,32 +1077,44 @@ module ldec_tb;
     lat_quiet_reported = 1'b0;
   endtask
 
+  // The master drops its valids at its first edge in reset, and holds BREADY
+  // and RREADY at axil_reset_readies until the release.
+  task automatic axil_master_reset();
+    axil_wait_edge();
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = axil_reset_readies;
+    s_axil_rready = axil_reset_readies;
+    axil_master_reset_done = 1'b1;
+  endtask
+
   task automatic assert_axil_reset();
-    axil_abort = 1'b1;
-    axil_idle();
     axil_rst_n = 1'b0;
-    if (axil_released_once) begin
-      axil_reset_window = 1'b1;
-      quiet_from_edge = axil_edges + 3;
-      quiet_to_edge = 1 << 30;
-      quiet_seen = 1'b0;
-      axil_quiet_until = 1 << 30;
-    end
+    axil_abort = 1'b1;
+    axil_reset_cycle = cycle;
+    axil_low_samples = 0;
+    axil_master_reset_done = 1'b0;
+    fork
+      axil_master_reset();
+    join_none
   endtask
 
   task automatic release_axil_reset();
     axil_rst_n = 1'b1;
+    axil_release_cycle = cycle;
+    write_outstanding = 1'b0;
+    read_outstanding = 1'b0;
     stretch_left = 1;
     stretch_until = cycle + 24;
-    quiet_to_edge = axil_edges + 2;
-    axil_quiet_until = cycle + 24;
     axil_released_once = 1'b1;
   endtask
 
   task automatic finish_axil_reset();
-    while (axil_busy > 0) begin
+    while (axil_busy > 0 || !axil_master_reset_done) begin
       @(tick);
     end
+    axil_idle();
     axil_abort = 1'b0;
   endtask
 
@@ -1115,12 +1131,19 @@ module ldec_tb;
     finish_axil_reset();
   endtask
 
-  task automatic both_reset_pulse(input int length);
+  // Both asserted together, each released after its own length
+  task automatic both_reset_pulse(input int core_length, input int axil_length);
     assert_axil_reset();
     assert_core_reset();
-    repeat (length) @(tick);
-    release_axil_reset();
-    release_core_reset();
+    for (int ticks = 1; ticks <= core_length || ticks <= axil_length; ticks++) begin
+      @(tick);
+      if (ticks == core_length) begin
+        release_core_reset();
+      end
+      if (ticks == axil_length) begin
+        release_axil_reset();
+      end
+    end
     finish_axil_reset();
   endtask
 
@@ -1156,19 +1179,8 @@ module ldec_tb;
     stretch_left = 1;
     stretch_until = cycle + 24;
     axil_released_once = 1'b1;
+    axil_release_cycle = cycle;
     lat_quiet_cycle = cycle;
-    // The power-up reset ends like any other AXI4-Lite reset: the AXI4-Lite
-    // logic leaves it at most 16 clk edges after the release, and until then
-    // its outputs may keep their start values, so no response is judged
-    // before the window closes. From a random start the divider and
-    // s_axil_phase are two registers that need not agree until the clear
-    // that the release brings, so inside this window the outputs are not
-    // required low, nor to change only where s_axil_phase rises.
-    axil_power_up = 1'b1;
-    axil_reset_window = 1'b1;
-    quiet_from_edge = 1 << 30;
-    quiet_to_edge = axil_edges + 2;
-    axil_quiet_until = cycle + 24;
   endtask
 
   task automatic wait_core_ready();
@@ -1670,10 +1682,86 @@ module ldec_tb;
     reg_expect(REG_TBL_ADDR, 32'h0, 32'h0007_03FF, "TBL_ADDR after the AXI4-Lite reset");
   endtask
 
-  task automatic run_reset_axil();
+  // Reset with a write or read response held (BREADY or RREADY low when
+  // axil_rst_n falls), falling in the cycle that the response appears or in
+  // the next, so in either clk cycle of an axil_clk cycle
+  task automatic reset_response_held(input bit write, input int delay, input bit core_too);
     logic [1:0] unused_resp;
     logic [31:0] unused_data;
     logic [1:0] unused_read_resp;
+    fork
+      axil_access(write, REG_JOB_ROWS, 32'd7, !write, REG_STATUS, 1'b1, unused_resp, unused_data,
+                  unused_read_resp);
+    join_none
+    wait_response(write);
+    repeat (delay) @(tick);
+    axil_reset_readies = 1'b0;
+    if (core_too) begin
+      both_reset_pulse(4, 8);
+    end else begin
+      axil_reset_pulse(8);
+    end
+  endtask
+
+  // Reset placed in each cycle of a write or a read, one cycle later each
+  // time, until the transfer finishes before it. The master holds BREADY and
+  // RREADY high through its reset, and after_reset starts with an access at
+  // the first edge after the release.
+  task automatic reset_each_cycle(input bit write, input bit core_too);
+    logic [1:0] unused_resp;
+    logic [31:0] unused_data;
+    logic [1:0] unused_read_resp;
+    int placed;
+    bit finished;
+    string what;
+    string transfer;
+    axil_aborted = 0;
+    placed = 0;
+    finished = 1'b0;
+    for (int delay = 0; delay < 64 && !finished; delay++) begin
+      int aborted_before;
+      aborted_before = axil_aborted;
+      axil_launch_cycle = -1;
+      fork
+        axil_access(write, REG_JOB_ROWS, 32'h55, !write, REG_ID, 1'b0, unused_resp, unused_data,
+                    unused_read_resp);
+      join_none
+      wait (axil_launch_cycle >= 0);
+      while (cycle < axil_launch_cycle + delay) begin
+        @(tick);
+      end
+      axil_reset_readies = 1'b1;
+      if (core_too) begin
+        both_reset_pulse(4, 8);
+      end else begin
+        axil_reset_pulse(8);
+      end
+      placed = placed + 1;
+      finished = (axil_aborted == aborted_before);
+      after_reset(core_too);
+    end
+    what = core_too ? "both resets" : "AXI4-Lite reset";
+    transfer = write ? "write" : "read";
+    $display("%t BENCH %s placed in %0d cycles of a %s, %0d of them with the transfer under way", $realtime,
+             what, placed, transfer, axil_aborted);
+    if (!finished || axil_aborted < 4) begin
+      fail("the resets did not cover the whole transfer");
+    end
+  endtask
+
+  task automatic after_reset(input bit core_too);
+    if (core_too) begin
+      fork
+        check_phase_toggles();
+        check_after_both();
+      join
+    end else begin
+      check_id();
+      check_axil_cleared();
+    end
+  endtask
+
+  task automatic run_reset_axil();
     bring_up("random");
     set_stalls(20, 20, 20, 20, 80);
     start_job();
@@ -1685,29 +1773,25 @@ module ldec_tb;
     reg_write(REG_JOB_ROWS, 32'd5, OKAY);
     reg_expect(REG_ERROR, ERROR_REFUSED, 32'hF, "ERROR.REFUSED before the AXI4-Lite reset");
 
-    // reset with a write response waiting
-    fork
-      axil_access(1'b1, REG_JOB_ROWS, 32'd7, 1'b0, '0, 1'b1, unused_resp, unused_data, unused_read_resp);
-    join_none
-    wait_response(1'b1);
-    axil_reset_pulse(4);
-    check_id();
-    if (!quiet_seen) begin
-      fail("AXI4-Lite reset window not observed");
+    // held write and read responses
+    for (int held = 0; held < 4; held++) begin
+      reset_response_held(held < 2, held % 2, 1'b0);
+      check_id();
+      if (axil_low_samples == 0) begin
+        fail("AXI4-Lite outputs not judged in the reset");
+      end
+      check_axil_cleared();
+      if (held == 0) begin
+        reg_expect(REG_ERROR, 32'h0, 32'hF, "ERROR after the AXI4-Lite reset");
+        reg_expect(REG_STATUS, 32'h2, 32'h3, "STATUS after the AXI4-Lite reset");
+      end
     end
-    check_axil_cleared();
-    reg_expect(REG_ERROR, 32'h0, 32'hF, "ERROR after the AXI4-Lite reset");
-    reg_expect(REG_STATUS, 32'h2, 32'h3, "STATUS after the AXI4-Lite reset");
-
-    // reset with a read response waiting
-    fork
-      axil_access(1'b0, '0, '0, 1'b1, REG_STATUS, 1'b1, unused_resp, unused_data, unused_read_resp);
-    join_none
-    wait_response(1'b0);
-    axil_reset_pulse(4);
     reg_write(REG_JOB_ROWS, 32'd9, OKAY);
-    reg_expect(REG_JOB_ROWS, 32'd9, 32'hFF, "JOB_ROWS after the second AXI4-Lite reset");
-    reg_expect(REG_TBL_ADDR, 32'h0, 32'h0007_03FF, "TBL_ADDR after the second AXI4-Lite reset");
+    reg_expect(REG_JOB_ROWS, 32'd9, 32'hFF, "JOB_ROWS written after the AXI4-Lite resets");
+
+    // transfers cut in each cycle
+    reset_each_cycle(1'b1, 1'b0);
+    reset_each_cycle(1'b0, 1'b0);
 
     finish_job(0);
   endtask
@@ -1739,57 +1823,27 @@ module ldec_tb;
   endtask
 
   task automatic run_reset_both();
-    logic [1:0] unused_resp;
-    logic [31:0] unused_data;
-    logic [1:0] unused_read_resp;
+    // minimum lengths from the start state, the core released half-way, with
+    // the master holding BREADY and RREADY high through its reset
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    fork
+      begin
+        repeat (4) @(tick);
+        release_core_reset();
+      end
+    join_none
+    power_up(8);
+    axil_idle();
+    after_reset(1'b1);
 
-    // minimum length from the random start state
-    power_up(4);
-    check_phase_toggles();
-    check_after_both();
-
-    // reset placed in each cycle of a write and of a read, until one of
-    // them finishes before the reset
-    for (int kind = 0; kind < 2; kind++) begin
-      int placed;
-      bit finished;
-      axil_aborted = 0;
-      placed = 0;
-      finished = 1'b0;
-      for (int delay = 0; delay < 64 && !finished; delay++) begin
-        int aborted_before;
-        aborted_before = axil_aborted;
-        axil_launch_cycle = -1;
-        if (kind == 0) begin
-          fork
-            axil_access(1'b1, REG_JOB_ROWS, 32'h55, 1'b0, '0, 1'b0, unused_resp, unused_data, unused_read_resp);
-          join_none
-        end else begin
-          fork
-            axil_access(1'b0, '0, '0, 1'b1, REG_ID, 1'b0, unused_resp, unused_data, unused_read_resp);
-          join_none
-        end
-        wait (axil_launch_cycle >= 0);
-        while (cycle < axil_launch_cycle + delay) begin
-          @(tick);
-        end
-        both_reset_pulse(4);
-        placed = placed + 1;
-        finished = (axil_aborted == aborted_before);
-        check_phase_toggles();
-        check_after_both();
-      end
-      if (kind == 0) begin
-        $display("%t BENCH both resets placed in %0d cycles of a write, %0d of them with the transfer under way",
-                 $realtime, placed, axil_aborted);
-      end else begin
-        $display("%t BENCH both resets placed in %0d cycles of a read, %0d of them with the transfer under way",
-                 $realtime, placed, axil_aborted);
-      end
-      if (!finished || axil_aborted < 4) begin
-        fail("the resets did not cover the whole transfer");
-      end
+    // held responses, then transfers cut in each cycle
+    for (int held = 0; held < 4; held++) begin
+      reset_response_held(held < 2, held % 2, 1'b1);
+      after_reset(1'b1);
     end
+    reset_each_cycle(1'b1, 1'b1);
+    reset_each_cycle(1'b0, 1'b1);
   endtask
 
   task automatic check_refused_table_write(input int table_id, input int row, input string what);
