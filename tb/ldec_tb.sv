@@ -222,8 +222,9 @@ module ldec_tb;
   //
   // They change only at clk edges where s_axil_phase rises. Tick c shows the
   // outputs launched at rising edge c, and axil_rst_n driven at tick c changes
-  // in the middle of cycle c, so edge c+1 is the first to see it (the power-up
-  // assertion counts as tick 0). The readies and response valids are judged
+  // in the middle of cycle c, so edge c+1 is the first to see it. The power-up
+  // assertion has no falling edge, so the synchronizer may take it only at
+  // edge 1, and it counts as tick 1. The readies and response valids are judged
   // low from the tick of the sixth edge after the assertion through the tick
   // of the release. The slave leaves reset at an edge that the bench cannot
   // see, at most 16 edges after the release, so from the tick after the
@@ -231,7 +232,7 @@ module ldec_tb;
 
   bit write_outstanding = 1'b0;
   bit read_outstanding = 1'b0;
-  int axil_reset_cycle = 0;
+  int axil_reset_cycle = 1;
   int axil_release_cycle = -1;
   int axil_low_samples = 0;
 
