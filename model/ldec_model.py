@@ -208,34 +208,43 @@ def decode_symbol(state, row, mirror=4095):
 
 
 class Substream:
-    """Words of one lane, read up to the end of the chunk marked last."""
+    """Words of one lane from a queued beat on, read up to the end of the chunk marked last."""
 
-    def __init__(self, beats):
+    def __init__(self, beats, start=0):
         self.beats = beats
-        self.beat = 0
+        self.beat = start
         self.word = 0
         self.overrun = False
+        self.ended = False
 
     def take(self):
-        if self.beat >= len(self.beats):
-            if not self.beats or not self.beats[-1][1]:
+        if self.ended or self.beat >= len(self.beats):
+            if not self.ended:
                 raise ValueError("substream ends without a chunk marked last")
             self.overrun = True
             return 0
-        words, _ = self.beats[self.beat]
+        words, last = self.beats[self.beat]
         value = words[self.word]
         self.word += 1
         if self.word == BEAT_WORDS:
             self.word = 0
             self.beat += 1
+            self.ended = last
         return value
 
+    def current(self):
+        # The current beat is the one that held the last word taken, even when
+        # that word ended it
+        return self.beat if self.word else self.beat - 1
+
     def ends_clean(self):
-        # The current beat is the one that held the last word taken
         if self.overrun:
             return False
-        current = self.beat if self.word else self.beat - 1
-        return current == len(self.beats) - 1 and self.beats[current][1]
+        return self.beats[self.current()][1]
+
+    def kept(self):
+        """First beat that stays queued for the lane's next job."""
+        return self.current() + 1
 
 
 class LaneDecoder:
@@ -245,6 +254,7 @@ class LaneDecoder:
         self.states = [self.take_state(), self.take_state()]
         self.count = 0
         self.mirrored_top = 0
+        self.last_take = -1
 
     def take_state(self):
         high = self.substream.take()
@@ -255,6 +265,7 @@ class LaneDecoder:
         residual, state, slot = decode_symbol(self.states[parity], row, self.mirror)
         if state < STATE_LOW:
             state = ((state << 16) | self.substream.take()) % (1 << 32)
+            self.last_take = self.count
         self.states[parity] = state
         self.count += 1
         if slot == PROB_SCALE - 1:
@@ -272,9 +283,9 @@ class LaneDecoder:
 
 # rANS encoder
 
-def encode_lane(symbols):
+def encode_lane(symbols, final=(STATE_FINAL, STATE_FINAL)):
     """symbols: (start, frequency) in decode order; returns the lane's words."""
-    states = [STATE_FINAL, STATE_FINAL]
+    states = list(final)
     words = []
     for number in reversed(range(len(symbols))):
         start, frequency = symbols[number]
@@ -350,7 +361,7 @@ def payload_positions(lines):
     return payload, headers
 
 
-def parse_chunks(lines):
+def parse_chunks(lines, stop_at_last=True):
     """Payload beats of one lane up to its marked chunk, as (words, marked last beat)."""
     beats = []
     position = 0
@@ -366,14 +377,15 @@ def parse_chunks(lines):
         for index, beat in enumerate(payload):
             beats.append((unpack_beat(beat), bool(last) and index == length - 1))
         position += 1 + length
-        if last:
+        if last and stop_at_last:
             break
     return beats
 
 
 # Slice decoder
 
-def decode_slice(slice_number, rows, tables, coefficients, motion, hyper, fills, lane_lines, mirror=4095):
+def decode_slice(slice_number, rows, tables, coefficients, motion, hyper, fills, lane_lines, mirror=4095,
+                 substreams=None):
     """Runs one job of one slice from its port beats; returns (latent beats, flags, lane decoders)."""
     flags = 0
 
@@ -392,7 +404,9 @@ def decode_slice(slice_number, rows, tables, coefficients, motion, hyper, fills,
             for channel in range(8):
                 reference[row][column][8 * group + channel] = signed(value >> (8 * channel), 8)
 
-    lanes = [LaneDecoder(Substream(parse_chunks(lane_lines[lane])), mirror) for lane in range(LANES)]
+    if substreams is None:
+        substreams = [Substream(parse_chunks(lane_lines[lane])) for lane in range(LANES)]
+    lanes = [LaneDecoder(substream, mirror) for substream in substreams]
     rows_cdf = [[unpack_cdf(word) for word in table] for table in tables]
 
     beats = []
@@ -464,6 +478,7 @@ class SliceStimulus:
         self.symbols = [[], []]
         self.words = [[], []]
         self.chunks = [0, 0]
+        self.contexts = [[], []]
 
 
 def smooth_reference(rng, rows, amplitude, noise):
@@ -501,6 +516,7 @@ class Case:
         self.chunk_policy = "four"
         self.junk = False
         self.exact = True
+        self.flags_intended = {}
 
     # Per-case choices, overridden by the cases below
 
@@ -605,6 +621,7 @@ class Case:
                             number = len(stimulus.symbols[lane])
                             residual = self.draw_residual(slice_number, lane, distribution, number)
                             stimulus.symbols[lane].append((distribution.start(residual), distribution.frequency(residual)))
+                            stimulus.contexts[lane].append(((row, column, channel), mean, distribution))
                             intended[row, column, channel] = clamp(residual + mean, -128, 127)
             stimulus.latents = intended
 
@@ -639,10 +656,13 @@ class Case:
     def cdf_words(self):
         return [[pack_cdf(row) for row in table] for table in self.tables]
 
-    def decode(self, slice_number, mirror=4095):
+    def decode(self, slice_number, mirror=4095, substreams=None):
         stimulus = self.stimulus[slice_number]
+        if substreams is not None:
+            substreams = [substream or Substream(parse_chunks(stimulus.lanes[lane]))
+                          for lane, substream in enumerate(substreams)]
         return decode_slice(slice_number, self.rows, self.cdf_words(), self.coefficients, stimulus.motion,
-                            stimulus.hyper, stimulus.fills, stimulus.lanes, mirror)
+                            stimulus.hyper, stimulus.fills, stimulus.lanes, mirror, substreams)
 
 
 # The cases
@@ -916,8 +936,8 @@ def report_case(case, results, files):
         cells = []
         for lane in range(LANES):
             symbols = len(stimulus.symbols[lane])
-            cells.append("lane %d %.2f bit/symbol %d chunks" % (lane, 16 * len(stimulus.words[lane]) / symbols,
-                                                                  stimulus.chunks[lane]))
+            cells.append("lane %d %.2f bit/symbol %d chunks, last word at symbol %d" %
+                         (lane, 16 * len(stimulus.words[lane]) / symbols, stimulus.chunks[lane], lanes[lane].last_take))
         extra = ""
         if flags:
             extra += ", flags 0x%02x" % flags
@@ -938,8 +958,9 @@ def command_cases(arguments):
                 wrong = sum(1 for got, want in zip(latents, intended) if got != want)
                 print("%s: slice %d decodes %d of %d beats differently from the clean stream" %
                       (case.name, number, wrong, len(intended)))
-            elif latents != intended or flags:
-                print("%s: slice %d does not decode to its intended latents (flags 0x%x)" % (case.name, number, flags))
+            elif latents != intended or flags != case.flags_intended.get(number, 0):
+                print("%s: slice %d does not decode to its intended latents and flags (flags 0x%x)" %
+                      (case.name, number, flags))
                 failures += 1
         if case.name == "r10":
             wrong, _, _ = case.decode(0, mirror=4096)
