@@ -832,7 +832,104 @@ class TruncatedCase(Case):
         del lines[-1]
 
 
-CASES = (RandomCase, WorkloadCase, MotionCase, StarveCase, R10Case, CorruptCase, TruncatedCase)
+class EarlyCase(Case):
+    def __init__(self):
+        super().__init__("early", 2, range(SLICES), 909)
+
+
+class EarlyNextCase(Case):
+    """One row on slice 0 after the early case, on the same tables and coefficients."""
+
+    def __init__(self):
+        super().__init__("early_next", 1, [0], 910)
+
+    def make_coefficients(self):
+        return EarlyCase().make_coefficients()
+
+
+class LaneEndCase(Case):
+    """Lane 0 of slices 0 to 3 ends its needed words on word 15 of a beat that is not marked last, followed by
+    one more beat, the only payload beat of a chunk marked last. The lane takes its last word while decoding
+    symbol 1023 on slices 0 and 1, and at or before symbol 1000 on slices 2 and 3.
+
+    A lane that ends in state 0x00010000 can take no word with its last symbol, so on slices 0 and 1 state B
+    is encoded from a high final value instead, and those slices also end with the STATE flag."""
+
+    LAST_TAKE = {0: (1023, 1023), 1: (1023, 1023), 2: (0, 1000), 3: (0, 1000)}
+    QUIET_FROM = 990
+
+    def __init__(self):
+        super().__init__("lane_end", 1, range(4), 808)
+        self.flags_intended = {number: STS_BITS | (STS_STATE if self.LAST_TAKE[number][0] else 0)
+                               for number in self.slices}
+        self.attempts = {}
+
+    def damage(self):
+        for number in self.slices:
+            self.fit_lane(number)
+
+    def fit_lane(self, number):
+        stimulus = self.stimulus[number]
+        contexts = stimulus.contexts[0]
+        low, high = self.LAST_TAKE[number]
+        rng = random.Random(1000 * self.rng.randrange(1 << 20) + number)
+        final = (STATE_FINAL, 0x8000_0000 | rng.getrandbits(31)) if low else (STATE_FINAL, STATE_FINAL)
+        for attempt in range(1, 5000):
+            # Where the last word must come early, the tail takes the most likely residual, which costs little
+            residuals = []
+            for symbol, (_, _, distribution) in enumerate(contexts):
+                if low == high and symbol == low:
+                    residuals.append(rng.choice((-RESIDUAL_MAX, RESIDUAL_MAX)))
+                elif high < self.QUIET_FROM <= symbol:
+                    residuals.append(0)
+                else:
+                    residuals.append(distribution.draw(rng))
+            symbols = [(distribution.start(residual), distribution.frequency(residual))
+                       for residual, (_, _, distribution) in zip(residuals, contexts)]
+            words = encode_lane(symbols, final)
+            if len(words) % BEAT_WORDS:
+                continue
+            beats = [(words[index:index + BEAT_WORDS], index + BEAT_WORDS == len(words))
+                     for index in range(0, len(words), BEAT_WORDS)]
+            decoder = LaneDecoder(Substream(beats))
+            for _, _, distribution in contexts:
+                decoder.decode(cumulative(distribution.frequencies))
+            if low <= decoder.last_take <= high:
+                break
+        else:
+            raise ValueError("no substream fits lane 0 of slice %d" % number)
+        self.attempts[number] = attempt
+
+        stimulus.symbols[0] = symbols
+        stimulus.words[0] = words
+        for residual, (key, mean, _) in zip(residuals, contexts):
+            stimulus.latents[key] = clamp(residual + mean, -128, 127)
+
+        # Needed words in unmarked chunks, then the extra chunk marked last
+        lane = 2 * number
+        lengths = chunk_lengths(len(words) // BEAT_WORDS, self.chunk_policy, self.rng)
+        lines = make_chunks(words, lane, lengths)
+        _, headers = payload_positions(lines)
+        lines[headers[-1]] &= ~(1 << 11)
+        lines += [lane | 1 << 8 | 1 << 11, pack_beat([self.rng.getrandbits(16) for _ in range(BEAT_WORDS)])]
+        stimulus.lanes[0] = lines
+        stimulus.chunks[0] = len(lengths) + 1
+
+
+class LaneNextCase(Case):
+    """The next job of slices 0 to 3 after the lane end case, on the same tables and coefficients. Its first
+    chunk is not marked last, so that it can follow the lane end case's needed words in place of the extra
+    chunk."""
+
+    def __init__(self):
+        super().__init__("lane_next", 1, range(4), 809)
+
+    def make_coefficients(self):
+        return LaneEndCase().make_coefficients()
+
+
+CASES = (RandomCase, WorkloadCase, MotionCase, StarveCase, R10Case, CorruptCase, TruncatedCase, EarlyCase,
+         EarlyNextCase, LaneEndCase, LaneNextCase)
 
 
 # Case files
@@ -947,10 +1044,43 @@ def report_case(case, results, files):
         print("  slice %d: %s%s" % (number, ", ".join(cells), extra))
 
 
+def check_lane_end(end, end_results, following, following_results):
+    """Decodes the lane end case without its extra chunk, and then with the following case's chunks in its place
+    and the following job from the beat that the first job left queued; returns the number of problems."""
+    problems = 0
+    for number in end.slices:
+        stimulus = end.stimulus[number]
+        lines = stimulus.lanes[0][:-2]
+        chain = parse_chunks(lines + following.stimulus[number].lanes[0], stop_at_last=False)
+        first = Substream(chain)
+        outcomes = [
+            ("without its extra chunk", end.decode(number, substreams=[Substream(parse_chunks(lines)), None]),
+             end_results[number]),
+            ("followed by the next job's chunks", end.decode(number, substreams=[first, None]), end_results[number]),
+        ]
+        kept = first.kept()
+        outcomes.append(("as the next job from the kept beat",
+                         following.decode(number, substreams=[Substream(chain, kept), None]),
+                         following_results[number]))
+        for what, (latents, flags, _), (want_latents, want_flags, _) in outcomes:
+            if latents != want_latents or flags != want_flags:
+                print("%s: slice %d decodes differently %s (flags 0x%x)" % (end.name, number, what, flags))
+                problems += 1
+        if kept != len(parse_chunks(lines, stop_at_last=False)):
+            print("%s: slice %d keeps beat %d, not the next job's first" % (end.name, number, kept))
+            problems += 1
+        if following.stimulus[number].lanes[0][0] >> 11 & 1:
+            print("%s: slice %d lane 0 starts with a chunk marked last" % (following.name, number))
+            problems += 1
+    return problems
+
+
 def command_cases(arguments):
     failures = 0
+    built = {}
     for case_class in CASES:
         case, results = build_case(case_class)
+        built[case.name] = case, results
         for number in case.slices:
             latents, flags, _ = results[number]
             intended = case.expected_beats(number)
@@ -962,6 +1092,11 @@ def command_cases(arguments):
                 print("%s: slice %d does not decode to its intended latents and flags (flags 0x%x)" %
                       (case.name, number, flags))
                 failures += 1
+        if case.name == "lane_next":
+            problems = check_lane_end(*built["lane_end"], case, results)
+            if not problems:
+                print("lane_next: decodes from the beat that lane_end leaves queued on lane 0 of slices 0 to 3")
+            failures += problems
         if case.name == "r10":
             wrong, _, _ = case.decode(0, mirror=4096)
             differing = sum(1 for got, want in zip(wrong, results[0][0]) if got != want)
