@@ -408,6 +408,22 @@ module ldec_tb;
   int bits_hold_start = -1;
   bit bits_hold_over = 1'b0;
 
+  // Beats of the next job that the producers may send behind this job's own.
+  // The next arm_job keeps what they sent beyond this job's totals.
+  int mv_ahead [8];
+  int hyp_ahead [8];
+  int bits_ahead [16];
+  bit ahead_open = 1'b0;
+
+  // Lines at the end of a lane's substream that are never sent, or sent only
+  // once the lane's slice has sent its last latent beat
+  int bits_withheld [16];
+  int bits_late [16];
+
+  // Bitstream producer left running from one job into the next, so that no
+  // chunk is cut at the job boundary
+  bit bits_through = 1'b0;
+
   // Port use in the current job: beats sent, and cycles in which beats were
   // waiting but no destination was allowed
   int port_beats [4];
@@ -427,21 +443,25 @@ module ldec_tb;
 
   task automatic arm_job();
     for (int s = 0; s < 8; s++) begin
+      mv_sent[s] = ahead_open ? mv_sent[s] - mv_total[s] : 0;
+      hyp_sent[s] = ahead_open ? hyp_sent[s] - hyp_total[s] : 0;
+      mv_ahead[s] = 0;
+      hyp_ahead[s] = 0;
       mv_total[s] = mask[s] ? 16 * rows : 0;
       hyp_total[s] = mask[s] ? 128 * rows : 0;
       ref_total[s] = mask[s] ? 64 * rows : 0;
       lat_total[s] = mask[s] ? 64 * rows : 0;
-      mv_sent[s] = 0;
-      hyp_sent[s] = 0;
       ref_sent[s] = 0;
       lat_got[s] = 0;
       lat_first_cycle[s] = -1;
       lat_last_cycle[s] = -1;
     end
     for (int lane = 0; lane < 16; lane++) begin
-      bits_total[lane] = int'(params[2+lane]);
-      bits_sent[lane] = 0;
+      bits_sent[lane] = ahead_open ? bits_sent[lane] - bits_total[lane] : 0;
+      bits_ahead[lane] = 0;
+      bits_total[lane] = int'(params[2+lane]) - bits_withheld[lane];
     end
+    ahead_open = 1'b0;
     lat_got_all = 0;
     lat_cycles.delete();
     lat_times.delete();
@@ -456,8 +476,10 @@ module ldec_tb;
     for (int s = 0; s < 8; s++) begin
       slice_flags_added[s] = '0;
     end
-    chunk_lane = -1;
-    chunk_left = 0;
+    if (!bits_through) begin
+      chunk_lane = -1;
+      chunk_left = 0;
+    end
   endtask
 
   // Motion vector producer
@@ -476,7 +498,7 @@ module ldec_tb;
       for (int i = 1; i <= 8; i++) begin
         int s;
         s = (mv_last + i) % 8;
-        if (pick < 0 && mv_ready_before[s] === 1'b1 && mv_sent[s] < mv_total[s]) begin
+        if (pick < 0 && mv_ready_before[s] === 1'b1 && mv_sent[s] < mv_total[s] + mv_ahead[s]) begin
           pick = s;
         end
       end
@@ -514,7 +536,7 @@ module ldec_tb;
       for (int i = 1; i <= 8; i++) begin
         int s;
         s = (hyp_last + i) % 8;
-        if (pick < 0 && hyp_ready_before[s] === 1'b1 && hyp_sent[s] < hyp_total[s]) begin
+        if (pick < 0 && hyp_ready_before[s] === 1'b1 && hyp_sent[s] < hyp_total[s] + hyp_ahead[s]) begin
           pick = s;
         end
       end
@@ -637,9 +659,14 @@ module ldec_tb;
     return 1'b1;
   endfunction
 
+  function automatic bit bits_held_late(input int lane);
+    return bits_late[lane] > 0 && bits_sent[lane] >= bits_total[lane] - bits_late[lane]
+           && lat_got[lane / 2] < lat_total[lane / 2];
+  endfunction
+
   function automatic bit header_allowed(input int lane);
     return lane_ready_before[lane] === 1'b1 && tready_before === 1'b1 && (cycle - header_cycle[lane]) >= 3
-           && !bits_held_back(lane);
+           && !bits_held_back(lane) && !bits_held_late(lane);
   endfunction
 
   always @(tick) begin : bits_port
@@ -670,7 +697,7 @@ module ldec_tb;
         for (int i = 1; i <= 16; i++) begin
           int lane;
           lane = (bits_last + i) % 16;
-          if (bits_kind == 0 && bits_sent[lane] < bits_total[lane] && header_allowed(lane)) begin
+          if (bits_kind == 0 && bits_sent[lane] < bits_total[lane] + bits_ahead[lane] && header_allowed(lane)) begin
             bits_kind = 1;
             bits_lane = lane;
           end
@@ -979,6 +1006,10 @@ module ldec_tb;
     logic [1:0] unused_resp;
     if (address == REG_CTRL && data[0]) begin
       ready_low_required = 1'b0;
+    end
+    // ENABLE may fall before the response to a clear comes back
+    if (address == REG_CTRL && !data[0]) begin
+      tready_required = 1'b0;
     end
     axil_access(1'b1, address, data, 1'b0, '0, 1'b0, resp, unused_data, unused_resp);
     if (address == REG_CTRL) begin
@@ -1318,7 +1349,7 @@ module ldec_tb;
     mv_on = 1'b0;
     hyp_on = 1'b0;
     ref_on = 1'b0;
-    bits_on = 1'b0;
+    bits_on = bits_through;
     repeat (40) @(tick);
     lat_mode = LAT_IDLE;
     lat_quiet_cycle = cycle;
@@ -1326,13 +1357,14 @@ module ldec_tb;
 
     // inputs all taken
     for (int s = 0; s < 8; s++) begin
-      if (mv_sent[s] != mv_total[s] || hyp_sent[s] != hyp_total[s] || ref_sent[s] != ref_total[s]) begin
+      if (mv_sent[s] < mv_total[s] || mv_sent[s] > mv_total[s] + mv_ahead[s] || hyp_sent[s] < hyp_total[s]
+          || hyp_sent[s] > hyp_total[s] + hyp_ahead[s] || ref_sent[s] != ref_total[s]) begin
         fail($sformatf("slice %0d took mv %0d/%0d hyp %0d/%0d ref %0d/%0d", s, mv_sent[s], mv_total[s],
                        hyp_sent[s], hyp_total[s], ref_sent[s], ref_total[s]));
       end
     end
     for (int lane = 0; lane < 16; lane++) begin
-      if (bits_sent[lane] != bits_total[lane]) begin
+      if (bits_sent[lane] < bits_total[lane] || bits_sent[lane] > bits_total[lane] + bits_ahead[lane]) begin
         fail($sformatf("lane %0d took %0d of %0d bitstream beats", lane, bits_sent[lane], bits_total[lane]));
       end
     end
@@ -2005,6 +2037,162 @@ module ldec_tb;
     finish_job(0);
   endtask
 
+  // Next job's inputs behind the armed job's own
+  //
+  // The next case's vectors and hyperprior beats, or its chunks, are placed
+  // after the armed job's in the producers' memories, where they go out as
+  // READY allows. Only the streams are read, so the case's other files stay
+  // those of the armed job until it is loaded itself.
+
+  task automatic load_ahead(input string name, input bit inputs, input bit bits);
+    logic [31:0] next_params [0:31];
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    $readmemh({folder, "params.hex"}, next_params);
+    for (int s = 0; s < 8; s++) begin
+      if (inputs && next_params[1][s]) begin
+        $readmemh($sformatf("%smv_%0d.hex", folder, s), mv_mem, s * MV_STRIDE + mv_total[s]);
+        $readmemh($sformatf("%shyp_%0d.hex", folder, s), hyp_mem, s * HYP_STRIDE + hyp_total[s]);
+        mv_ahead[s] = 16 * int'(next_params[0]);
+        hyp_ahead[s] = 128 * int'(next_params[0]);
+      end
+    end
+    for (int lane = 0; lane < 16; lane++) begin
+      if (bits && next_params[2+lane] != 0) begin
+        $readmemh($sformatf("%sbits_%02d.hex", folder, lane), bits_mem, lane * MAX_BEATS + bits_total[lane]);
+        bits_ahead[lane] = int'(next_params[2+lane]);
+      end
+    end
+    ahead_open = 1'b1;
+  endtask
+
+  // First vectors and hyperprior beats of the loaded case's job for one slice,
+  // sent by the grant rule while no job runs
+  task automatic send_before_start(input int slice, input int vectors, input int beats);
+    int waited;
+    arm_job();
+    for (int s = 0; s < 8; s++) begin
+      mv_total[s] = 0;
+      hyp_total[s] = 0;
+    end
+    for (int lane = 0; lane < 16; lane++) begin
+      bits_total[lane] = 0;
+    end
+    mv_ahead[slice] = vectors;
+    hyp_ahead[slice] = beats;
+    ahead_open = 1'b1;
+    mv_on = 1'b1;
+    hyp_on = 1'b1;
+    waited = 0;
+    while ((mv_sent[slice] < vectors || hyp_sent[slice] < beats) && waited < 1000) begin
+      @(tick);
+      waited = waited + 1;
+    end
+    mv_on = 1'b0;
+    hyp_on = 1'b0;
+    if (waited >= 1000) begin
+      fail($sformatf("slice %0d took %0d of %0d vectors and %0d of %0d hyperprior beats before JOB_START", slice,
+                     mv_sent[slice], vectors, hyp_sent[slice], beats));
+    end
+  endtask
+
+  // CTRL.ENABLE cleared and set again at spread points of the running job
+  task automatic pause_enable(input int pauses);
+    for (int i = 0; i < pauses; i++) begin
+      wait_beats(lat_expected * (2 * i + 1) / (2 * pauses) + $urandom_range(16, 0));
+      repeat ($urandom_range(20, 0)) @(tick);
+      reg_write(REG_CTRL, 32'h0, OKAY);
+      repeat ($urandom_range(30, 0)) @(tick);
+      reg_write(REG_CTRL, 32'h1, OKAY);
+    end
+  endtask
+
+  task automatic restart_core();
+    core_reset_pulse(4);
+    wait_core_ready();
+    check_counters_cleared("after the core reset");
+    enable_core();
+  endtask
+
+  task automatic run_flow_control();
+    bring_up("early_next");
+    set_stalls(0, 0, 0, 0, 100);
+
+    // first job after power-up, and after a core reset, with two vectors and
+    // a hyperprior beat of slice 0 queued before JOB_START
+    for (int i = 0; i < 2; i++) begin
+      if (i > 0) begin
+        restart_core();
+      end
+      send_before_start(0, 2, 1);
+      repeat (200) @(tick);
+      start_job();
+      finish_job(0);
+    end
+
+    // ENABLE cleared while the producers send every beat that READY allows
+    load_case("early");
+    start_job();
+    pause_enable(6);
+    finish_job(0);
+
+    // the next job's vectors and hyperprior beats behind a job of other rows
+    start_job();
+    load_ahead("early_next", 1'b1, 1'b0);
+    finish_job(0);
+    load_case("early_next");
+    start_job();
+    finish_job(0);
+  endtask
+
+  task automatic set_lane0_lines(input int withheld, input int late);
+    for (int s = 0; s < 4; s++) begin
+      bits_withheld[2*s] = withheld;
+      bits_late[2*s] = late;
+    end
+  endtask
+
+  // Lane 0 of slices 0 to 3 ends its needed words on the last word of a beat,
+  // and its substream then has one more chunk of one beat, marked last
+  localparam int EXTRA_LINES = 2;
+
+  task automatic run_lane_end();
+    bring_up("lane_end");
+    set_stalls(0, 0, 0, 0, 100);
+
+    // extra chunk sent as soon as the rules allow
+    start_job();
+    finish_job(0);
+
+    // extra chunk sent only after the slice's last latent beat; the beat it
+    // leaves queued is cleared by the core reset that follows
+    restart_core();
+    set_lane0_lines(0, EXTRA_LINES);
+    bits_through = 1'b1;
+    start_job();
+    finish_job(0);
+    bits_through = 1'b0;
+    set_lane0_lines(0, 0);
+
+    // extra chunk never sent
+    restart_core();
+    set_lane0_lines(EXTRA_LINES, 0);
+    start_job();
+    finish_job(0);
+
+    // the next job's chunks in place of the extra one, and that job decoded
+    // from the beat that the first left queued
+    bits_through = 1'b1;
+    start_job();
+    load_ahead("lane_next", 1'b0, 1'b1);
+    finish_job(0);
+    set_lane0_lines(0, 0);
+    load_case("lane_next");
+    start_job();
+    finish_job(0);
+    bits_through = 1'b0;
+  endtask
+
   // Main sequence
 
   initial begin : main
@@ -2027,6 +2215,13 @@ module ldec_tb;
     for (int lane = 0; lane < 16; lane++) begin
       bits_total[lane] = 0;
       bits_sent[lane] = 0;
+      bits_ahead[lane] = 0;
+      bits_withheld[lane] = 0;
+      bits_late[lane] = 0;
+    end
+    for (int s = 0; s < 8; s++) begin
+      mv_ahead[s] = 0;
+      hyp_ahead[s] = 0;
     end
     $timeformat(-9, 3, " ns", 14);
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -2050,6 +2245,8 @@ module ldec_tb;
       "motion": run_motion();
       "starve": run_starve();
       "r10": run_r10();
+      "flow_control": run_flow_control();
+      "lane_end": run_lane_end();
       default: fail({"unknown test ", test_name});
     endcase
     end_run();
