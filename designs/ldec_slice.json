@@ -63,7 +63,9 @@
       "+test=errors",
       "+test=motion",
       "+test=starve",
-      "+test=r10"
+      "+test=r10",
+      "+test=flow_control",
+      "+test=lane_end"
     ]
   },
   "spec": "doc/interface.rst",
