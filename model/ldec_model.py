@@ -208,34 +208,43 @@ def decode_symbol(state, row, mirror=4095):
 
 
 class Substream:
-    """Words of one lane, read up to the end of the chunk marked last."""
+    """Words of one lane from a queued beat on, read up to the end of the chunk marked last."""
 
-    def __init__(self, beats):
+    def __init__(self, beats, start=0):
         self.beats = beats
-        self.beat = 0
+        self.beat = start
         self.word = 0
         self.overrun = False
+        self.ended = False
 
     def take(self):
-        if self.beat >= len(self.beats):
-            if not self.beats or not self.beats[-1][1]:
+        if self.ended or self.beat >= len(self.beats):
+            if not self.ended:
                 raise ValueError("substream ends without a chunk marked last")
             self.overrun = True
             return 0
-        words, _ = self.beats[self.beat]
+        words, last = self.beats[self.beat]
         value = words[self.word]
         self.word += 1
         if self.word == BEAT_WORDS:
             self.word = 0
             self.beat += 1
+            self.ended = last
         return value
 
+    def current(self):
+        # The current beat is the one that held the last word taken, even when
+        # that word ended it
+        return self.beat if self.word else self.beat - 1
+
     def ends_clean(self):
-        # The current beat is the one that held the last word taken
         if self.overrun:
             return False
-        current = self.beat if self.word else self.beat - 1
-        return current == len(self.beats) - 1 and self.beats[current][1]
+        return self.beats[self.current()][1]
+
+    def kept(self):
+        """First beat that stays queued for the lane's next job."""
+        return self.current() + 1
 
 
 class LaneDecoder:
@@ -245,6 +254,7 @@ class LaneDecoder:
         self.states = [self.take_state(), self.take_state()]
         self.count = 0
         self.mirrored_top = 0
+        self.last_take = -1
 
     def take_state(self):
         high = self.substream.take()
@@ -255,6 +265,7 @@ class LaneDecoder:
         residual, state, slot = decode_symbol(self.states[parity], row, self.mirror)
         if state < STATE_LOW:
             state = ((state << 16) | self.substream.take()) % (1 << 32)
+            self.last_take = self.count
         self.states[parity] = state
         self.count += 1
         if slot == PROB_SCALE - 1:
@@ -272,9 +283,9 @@ class LaneDecoder:
 
 # rANS encoder
 
-def encode_lane(symbols):
+def encode_lane(symbols, final=(STATE_FINAL, STATE_FINAL)):
     """symbols: (start, frequency) in decode order; returns the lane's words."""
-    states = [STATE_FINAL, STATE_FINAL]
+    states = list(final)
     words = []
     for number in reversed(range(len(symbols))):
         start, frequency = symbols[number]
@@ -350,7 +361,7 @@ def payload_positions(lines):
     return payload, headers
 
 
-def parse_chunks(lines):
+def parse_chunks(lines, stop_at_last=True):
     """Payload beats of one lane up to its marked chunk, as (words, marked last beat)."""
     beats = []
     position = 0
@@ -366,14 +377,15 @@ def parse_chunks(lines):
         for index, beat in enumerate(payload):
             beats.append((unpack_beat(beat), bool(last) and index == length - 1))
         position += 1 + length
-        if last:
+        if last and stop_at_last:
             break
     return beats
 
 
 # Slice decoder
 
-def decode_slice(slice_number, rows, tables, coefficients, motion, hyper, fills, lane_lines, mirror=4095):
+def decode_slice(slice_number, rows, tables, coefficients, motion, hyper, fills, lane_lines, mirror=4095,
+                 substreams=None):
     """Runs one job of one slice from its port beats; returns (latent beats, flags, lane decoders)."""
     flags = 0
 
@@ -392,7 +404,9 @@ def decode_slice(slice_number, rows, tables, coefficients, motion, hyper, fills,
             for channel in range(8):
                 reference[row][column][8 * group + channel] = signed(value >> (8 * channel), 8)
 
-    lanes = [LaneDecoder(Substream(parse_chunks(lane_lines[lane])), mirror) for lane in range(LANES)]
+    if substreams is None:
+        substreams = [Substream(parse_chunks(lane_lines[lane])) for lane in range(LANES)]
+    lanes = [LaneDecoder(substream, mirror) for substream in substreams]
     rows_cdf = [[unpack_cdf(word) for word in table] for table in tables]
 
     beats = []
@@ -464,6 +478,7 @@ class SliceStimulus:
         self.symbols = [[], []]
         self.words = [[], []]
         self.chunks = [0, 0]
+        self.contexts = [[], []]
 
 
 def smooth_reference(rng, rows, amplitude, noise):
@@ -501,6 +516,7 @@ class Case:
         self.chunk_policy = "four"
         self.junk = False
         self.exact = True
+        self.flags_intended = {}
 
     # Per-case choices, overridden by the cases below
 
@@ -605,6 +621,7 @@ class Case:
                             number = len(stimulus.symbols[lane])
                             residual = self.draw_residual(slice_number, lane, distribution, number)
                             stimulus.symbols[lane].append((distribution.start(residual), distribution.frequency(residual)))
+                            stimulus.contexts[lane].append(((row, column, channel), mean, distribution))
                             intended[row, column, channel] = clamp(residual + mean, -128, 127)
             stimulus.latents = intended
 
@@ -639,10 +656,13 @@ class Case:
     def cdf_words(self):
         return [[pack_cdf(row) for row in table] for table in self.tables]
 
-    def decode(self, slice_number, mirror=4095):
+    def decode(self, slice_number, mirror=4095, substreams=None):
         stimulus = self.stimulus[slice_number]
+        if substreams is not None:
+            substreams = [substream or Substream(parse_chunks(stimulus.lanes[lane]))
+                          for lane, substream in enumerate(substreams)]
         return decode_slice(slice_number, self.rows, self.cdf_words(), self.coefficients, stimulus.motion,
-                            stimulus.hyper, stimulus.fills, stimulus.lanes, mirror)
+                            stimulus.hyper, stimulus.fills, stimulus.lanes, mirror, substreams)
 
 
 # The cases
@@ -812,7 +832,104 @@ class TruncatedCase(Case):
         del lines[-1]
 
 
-CASES = (RandomCase, WorkloadCase, MotionCase, StarveCase, R10Case, CorruptCase, TruncatedCase)
+class EarlyCase(Case):
+    def __init__(self):
+        super().__init__("early", 2, range(SLICES), 909)
+
+
+class EarlyNextCase(Case):
+    """One row on slice 0 after the early case, on the same tables and coefficients."""
+
+    def __init__(self):
+        super().__init__("early_next", 1, [0], 910)
+
+    def make_coefficients(self):
+        return EarlyCase().make_coefficients()
+
+
+class LaneEndCase(Case):
+    """Lane 0 of slices 0 to 3 ends its needed words on word 15 of a beat that is not marked last, followed by
+    one more beat, the only payload beat of a chunk marked last. The lane takes its last word while decoding
+    symbol 1023 on slices 0 and 1, and at or before symbol 1000 on slices 2 and 3.
+
+    A lane that ends in state 0x00010000 can take no word with its last symbol, so on slices 0 and 1 state B
+    is encoded from a high final value instead, and those slices also end with the STATE flag."""
+
+    LAST_TAKE = {0: (1023, 1023), 1: (1023, 1023), 2: (0, 1000), 3: (0, 1000)}
+    QUIET_FROM = 990
+
+    def __init__(self):
+        super().__init__("lane_end", 1, range(4), 808)
+        self.flags_intended = {number: STS_BITS | (STS_STATE if self.LAST_TAKE[number][0] else 0)
+                               for number in self.slices}
+        self.attempts = {}
+
+    def damage(self):
+        for number in self.slices:
+            self.fit_lane(number)
+
+    def fit_lane(self, number):
+        stimulus = self.stimulus[number]
+        contexts = stimulus.contexts[0]
+        low, high = self.LAST_TAKE[number]
+        rng = random.Random(1000 * self.rng.randrange(1 << 20) + number)
+        final = (STATE_FINAL, 0x8000_0000 | rng.getrandbits(31)) if low else (STATE_FINAL, STATE_FINAL)
+        for attempt in range(1, 5000):
+            # Where the last word must come early, the tail takes the most likely residual, which costs little
+            residuals = []
+            for symbol, (_, _, distribution) in enumerate(contexts):
+                if low == high and symbol == low:
+                    residuals.append(rng.choice((-RESIDUAL_MAX, RESIDUAL_MAX)))
+                elif high < self.QUIET_FROM <= symbol:
+                    residuals.append(0)
+                else:
+                    residuals.append(distribution.draw(rng))
+            symbols = [(distribution.start(residual), distribution.frequency(residual))
+                       for residual, (_, _, distribution) in zip(residuals, contexts)]
+            words = encode_lane(symbols, final)
+            if len(words) % BEAT_WORDS:
+                continue
+            beats = [(words[index:index + BEAT_WORDS], index + BEAT_WORDS == len(words))
+                     for index in range(0, len(words), BEAT_WORDS)]
+            decoder = LaneDecoder(Substream(beats))
+            for _, _, distribution in contexts:
+                decoder.decode(cumulative(distribution.frequencies))
+            if low <= decoder.last_take <= high:
+                break
+        else:
+            raise ValueError("no substream fits lane 0 of slice %d" % number)
+        self.attempts[number] = attempt
+
+        stimulus.symbols[0] = symbols
+        stimulus.words[0] = words
+        for residual, (key, mean, _) in zip(residuals, contexts):
+            stimulus.latents[key] = clamp(residual + mean, -128, 127)
+
+        # Needed words in unmarked chunks, then the extra chunk marked last
+        lane = 2 * number
+        lengths = chunk_lengths(len(words) // BEAT_WORDS, self.chunk_policy, self.rng)
+        lines = make_chunks(words, lane, lengths)
+        _, headers = payload_positions(lines)
+        lines[headers[-1]] &= ~(1 << 11)
+        lines += [lane | 1 << 8 | 1 << 11, pack_beat([self.rng.getrandbits(16) for _ in range(BEAT_WORDS)])]
+        stimulus.lanes[0] = lines
+        stimulus.chunks[0] = len(lengths) + 1
+
+
+class LaneNextCase(Case):
+    """The next job of slices 0 to 3 after the lane end case, on the same tables and coefficients. Its first
+    chunk is not marked last, so that it can follow the lane end case's needed words in place of the extra
+    chunk."""
+
+    def __init__(self):
+        super().__init__("lane_next", 1, range(4), 809)
+
+    def make_coefficients(self):
+        return LaneEndCase().make_coefficients()
+
+
+CASES = (RandomCase, WorkloadCase, MotionCase, StarveCase, R10Case, CorruptCase, TruncatedCase, EarlyCase,
+         EarlyNextCase, LaneEndCase, LaneNextCase)
 
 
 # Case files
@@ -916,8 +1033,8 @@ def report_case(case, results, files):
         cells = []
         for lane in range(LANES):
             symbols = len(stimulus.symbols[lane])
-            cells.append("lane %d %.2f bit/symbol %d chunks" % (lane, 16 * len(stimulus.words[lane]) / symbols,
-                                                                  stimulus.chunks[lane]))
+            cells.append("lane %d %.2f bit/symbol %d chunks, last word at symbol %d" %
+                         (lane, 16 * len(stimulus.words[lane]) / symbols, stimulus.chunks[lane], lanes[lane].last_take))
         extra = ""
         if flags:
             extra += ", flags 0x%02x" % flags
@@ -927,10 +1044,43 @@ def report_case(case, results, files):
         print("  slice %d: %s%s" % (number, ", ".join(cells), extra))
 
 
+def check_lane_end(end, end_results, following, following_results):
+    """Decodes the lane end case without its extra chunk, and then with the following case's chunks in its place
+    and the following job from the beat that the first job left queued; returns the number of problems."""
+    problems = 0
+    for number in end.slices:
+        stimulus = end.stimulus[number]
+        lines = stimulus.lanes[0][:-2]
+        chain = parse_chunks(lines + following.stimulus[number].lanes[0], stop_at_last=False)
+        first = Substream(chain)
+        outcomes = [
+            ("without its extra chunk", end.decode(number, substreams=[Substream(parse_chunks(lines)), None]),
+             end_results[number]),
+            ("followed by the next job's chunks", end.decode(number, substreams=[first, None]), end_results[number]),
+        ]
+        kept = first.kept()
+        outcomes.append(("as the next job from the kept beat",
+                         following.decode(number, substreams=[Substream(chain, kept), None]),
+                         following_results[number]))
+        for what, (latents, flags, _), (want_latents, want_flags, _) in outcomes:
+            if latents != want_latents or flags != want_flags:
+                print("%s: slice %d decodes differently %s (flags 0x%x)" % (end.name, number, what, flags))
+                problems += 1
+        if kept != len(parse_chunks(lines, stop_at_last=False)):
+            print("%s: slice %d keeps beat %d, not the next job's first" % (end.name, number, kept))
+            problems += 1
+        if following.stimulus[number].lanes[0][0] >> 11 & 1:
+            print("%s: slice %d lane 0 starts with a chunk marked last" % (following.name, number))
+            problems += 1
+    return problems
+
+
 def command_cases(arguments):
     failures = 0
+    built = {}
     for case_class in CASES:
         case, results = build_case(case_class)
+        built[case.name] = case, results
         for number in case.slices:
             latents, flags, _ = results[number]
             intended = case.expected_beats(number)
@@ -938,9 +1088,15 @@ def command_cases(arguments):
                 wrong = sum(1 for got, want in zip(latents, intended) if got != want)
                 print("%s: slice %d decodes %d of %d beats differently from the clean stream" %
                       (case.name, number, wrong, len(intended)))
-            elif latents != intended or flags:
-                print("%s: slice %d does not decode to its intended latents (flags 0x%x)" % (case.name, number, flags))
+            elif latents != intended or flags != case.flags_intended.get(number, 0):
+                print("%s: slice %d does not decode to its intended latents and flags (flags 0x%x)" %
+                      (case.name, number, flags))
                 failures += 1
+        if case.name == "lane_next":
+            problems = check_lane_end(*built["lane_end"], case, results)
+            if not problems:
+                print("lane_next: decodes from the beat that lane_end leaves queued on lane 0 of slices 0 to 3")
+            failures += problems
         if case.name == "r10":
             wrong, _, _ = case.decode(0, mirror=4096)
             differing = sum(1 for got, want in zip(wrong, results[0][0]) if got != want)
