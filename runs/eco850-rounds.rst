@@ -155,12 +155,13 @@ both modes, since the swapped cells are on paths of 1,000 ps. After the
 round, 107 ends are under +30 ps and none under +19.7 ps. The next
 worst paths start at ``stage2_freq[4]`` and ``stage2_slot[4]``.
 
-.. image:: ../doc/slice_eco850_swaps.png
+.. image:: eco850-rounds-swaps.png
    :width: 400
    :alt: the slice outline and its macros, with the 165 swapped cells
 
-The picture (``make doc-pictures``, from ``scripts/eco_swaps_picture.py``)
-shows the slice with its eleven SRAMs in grey and the swapped cells as
+The picture (``make doc-pictures`` at commit 9010c25, from
+``scripts/eco_swaps_picture.py``, kept here since doc/ now holds the current
+revision's) shows the slice with its eleven SRAMs in grey and the swapped cells as
 dots, orange for LVT and red for SLVT. They lie in two groups, lane 0's
 state update west of the centre macro and lane 1's east of it.
 

@@ -5,38 +5,38 @@ ldec_slice,bench_sustained_rate_pct,99.9
 ldec_slice,bench_window_cycles,6122
 ldec_slice,bench_window_from_ns,38737.5
 ldec_slice,bench_window_to_ns,46682.6
-ldec_slice,cell_area_um2,7841.08
+ldec_slice,cell_area_um2,7890.33
 ldec_slice,core_area_um2,32724.5
 ldec_slice,die_area_um2,34306.2
 ldec_slice,excepted_endpoints,0
 ldec_slice,exceptions,4
-ldec_slice,hold_slack_ns,0.005152
+ldec_slice,hold_slack_ns,0.004996
 ldec_slice,period_ns,1.2987
-ldec_slice,power_mw,50.2032
-ldec_slice,setup_slack_ns,0.098198
-ldec_slice,synth_cells,38806
-ldec_slice,timed_endpoints,53714
-ldec_slice,wire_length_um,404028
+ldec_slice,power_mw,50.2882
+ldec_slice,setup_slack_ns,0.112655
+ldec_slice,synth_cells,38637
+ldec_slice,timed_endpoints,53722
+ldec_slice,wire_length_um,407025
 ldec_slice_eco,bench_cycles,8220
 ldec_slice_eco,bench_lat_occupancy_pct,50
 ldec_slice_eco,bench_sustained_rate_pct,99.9
 ldec_slice_eco,bench_window_cycles,6122
 ldec_slice_eco,bench_window_from_ns,38737.5
 ldec_slice_eco,bench_window_to_ns,46682.6
-ldec_slice_eco,cell_area_um2,7857.41
+ldec_slice_eco,cell_area_um2,7921.65
 ldec_slice_eco,core_area_um2,32724.5
 ldec_slice_eco,die_area_um2,34306.2
-ldec_slice_eco,eco_added_moved_pct,0.634734
+ldec_slice_eco,eco_added_moved_pct,1.20652
 ldec_slice_eco,eco_resized_pct,0
 ldec_slice_eco,excepted_endpoints,0
 ldec_slice_eco,exceptions,4
-ldec_slice_eco,hold_slack_ns,0.005521
+ldec_slice_eco,hold_slack_ns,0.00646
 ldec_slice_eco,period_ns,1.25
-ldec_slice_eco,power_mw,51.434
-ldec_slice_eco,setup_slack_ns,0.049499
-ldec_slice_eco,synth_cells,44102
-ldec_slice_eco,timed_endpoints,53714
-ldec_slice_eco,wire_length_um,404157
+ldec_slice_eco,power_mw,51.5226
+ldec_slice_eco,setup_slack_ns,0.063956
+ldec_slice_eco,synth_cells,44497
+ldec_slice_eco,timed_endpoints,53722
+ldec_slice_eco,wire_length_um,407247
 ldec_slice_eco850,bench_cycles,8220
 ldec_slice_eco850,bench_lat_occupancy_pct,50
 ldec_slice_eco850,bench_sustained_rate_pct,99.9

@@ -1,0 +1,180 @@
+RTL repairs: new base, both revisions and their sign-off
+========================================================
+
+Three faults of the RTL were found by running the block at its ports
+against the interface specification. Each one is mended at its cause, each
+has a bench test that fails on the earlier RTL (commit 9010c25) and passes
+on the repaired one, and every level and revision was laid out again from
+the repaired RTL as a new base run, with the 800 MHz and 850 MHz rounds
+redone on it by the same scripts.
+
+Faults and repairs
+------------------
+
+A job whose first vectors and hyperprior beat arrived before its
+``JOB_START`` hung. In the cycle in which ``job_start`` is high,
+``job_busy`` is already high while ``slice_gather``'s row and admission
+checks still hold the previous job's values, so with a vector pair and a
+hyperprior beat queued a group issued there. The start then discarded it,
+the in-flight count went below zero and the admission check stayed low.
+The group issue is now blocked in the start cycle. The other units that
+see ``job_start`` were read for the same race: ``slice_ref_cache``'s fill
+gate is registered from ``job_busy``, which is low in the cycle before a
+start, and the lane, scale and pack units only reset on it.
+
+Clearing ``CTRL.ENABLE`` dropped beats that ``READY`` had granted. The
+routes of ``s_mv_``, ``s_hyp_`` and ``s_ref_`` took a beat from the port
+register only while the registered ``enable`` was high, but ``READY``
+follows ``ENABLE`` two cycles late. Each route now also takes a beat whose
+slice's ``READY`` was high in the cycle before it came (two 8-bit
+registers per route).
+
+The end of a lane's substream depended on when its beats arrived.
+``slice_rans_lane`` popped the next beat into its current-beat register as
+soon as the current one was spent, so at the job's end a beat from which
+no word was taken could count as the current one (its last mark cleared
+``BITS``) and was dropped. A symbol that took no word also waited for one.
+The lane still loads the next beat ahead, but the beat leaves the queue
+only once its first word is taken, and ``BITS`` is judged on the beat that
+held the last word taken. A symbol held in stage 2 without a word retires
+one cycle later from a register (``skip_word``) when it needs none; the
+register keeps the late renormalization flag off the stage's handshake.
+
+Tests
+-----
+
+The runs ``flow_control`` and ``lane_end`` were added to the bench and to
+both designs' sign-off runs (twelve runs). On the earlier RTL each part
+failed, run one part at a time in a scratch copy of the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, part
+     - Earlier RTL
+     - Repaired RTL
+   * - ``flow_control``, two vectors and a hyperprior beat before ``JOB_START`` after power-up
+     - hang (watchdog at cycle 47,955), slice 0 at 6 of 16 vectors and 0 of 64 latent beats
+     - pass
+   * - the same after a core reset
+     - hang (cycle 48,007)
+     - pass
+   * - ``CTRL.ENABLE`` cleared and set six times in a job on all slices, no producer stalls
+     - wrong latents from slice 6, beat 16 (cycle 29,083)
+     - pass
+   * - a 2-row job with the next 1-row job's vectors and hyperprior beats behind it
+     - hang in the second job, at 4 of 16 vectors
+     - pass
+   * - ``lane_end``, extra one-beat chunk marked last sent at once
+     - ``SLICE_STS`` of slices 2 and 3 read 0 where ``BITS`` was expected
+     - pass
+   * - extra chunk sent after the slice's last latent beat, and never sent
+     - hang, slices 2 and 3 at 62 of 64 beats
+     - pass
+   * - ``lane_next``'s chunks in place of the extra one, then the ``lane_next`` job
+     - second job wrong on slices 2 and 3 from beat 0
+     - pass
+
+The reference model writes the four new cases (``early``, ``early_next``,
+``lane_end``, ``lane_next``). Its ``BITS`` decision already followed the
+rule now in the interface specification, and the seven earlier cases
+regenerate byte for byte. In ``lane_end`` lane 0 of slices 0 and 1 takes
+its last word with symbol 1023, so their state B is encoded from a higher
+final value, and those slices expect ``STATE`` as well as ``BITS``.
+
+All twelve runs pass on the repaired RTL in Verilator from a zero start
+(14.8 s together, commit d4c465e). Before the AXI4-Lite reset checks were
+merged, they also passed from random starts with seeds 3, 7 and 11, and the
+two new runs with seeds 1 to 10.
+
+Layout
+------
+
+The repaired RTL was built from synthesis to GDS at both levels, and
+``make eco`` and ``make eco850`` redid the rounds on the new databases, in
+the working build folder at commit 1d35a3b (the RTL of commit b9acf98).
+Every equivalence proof of the rounds passed. The new base has 44,508
+frozen instances in the slice and 41,482 in the top (standard cells and
+macros, without fill, decap and tap cells, as ``scripts/eco_disturbance.py``
+counts them), against 44,113 and 41,001 before, so the sign-off goals of the
+revisions divide by the new counts.
+
+.. list-table:: Rounds (flow timing, ps; changed cells as shares of the frozen instances)
+   :header-rows: 1
+
+   * - Level, round
+     - func SS WNS / TNS, before and after
+     - hold FF, before and after
+     - edits
+     - added
+     - Vt-swapped
+   * - ``ldec_slice``, 800 MHz round 1
+     - +55.5 / 0, unchanged
+     - +6.1, +8.0
+     - a delay cell at 519 scan links and 18 SRAM inputs under 8 ps
+     - 537 (1.21%)
+     - 0
+   * - ``ldec_top``, 800 MHz round 1
+     - +61.2 / 0, unchanged
+     - +12.4, unchanged
+     - none needed
+     - 0
+     - 0
+   * - ``ldec_top``, 800 MHz round 2
+     - +61.2 / 0, unchanged
+     - +12.4, unchanged (the five ends were at +27.5 to +29.2)
+     - a delay cell at 5 input-port ends under 30 ps, all AXI4-Lite addresses
+     - 5 (0.01%)
+     - 0
+   * - ``ldec_slice``, 850 MHz round 1
+     - -18.5 / -259.0, +23.9 / 0
+     - +8.0, unchanged
+     - 27 swaps in five passes on the rANS lanes' state update
+     - 0
+     - 27 (0.06%): 1 to LVT, 26 to SLVT
+   * - ``ldec_top``, 850 MHz round 1
+     - -12.8 / -12.8, +30.2 / 0
+     - +12.4, unchanged
+     - 4 swaps on the AXI4-Lite command into ``u_core_regs``
+     - 0
+     - 4 (0.01%), to LVT
+
+Over both revisions the slice has 1.21% added and 0.06% swapped, and the
+top 0.01% of each, against the limits of 2% and 5%. Nothing was moved, and
+the clock trees are the base's. Before its round the 850 MHz slice missed
+setup on 38 ends, all ``stage2_slot`` or ``stage2_base`` to ``state_a``,
+``state_b`` or ``state_read``, about 30 cells deep with under 1% of the
+delay in wire.
+
+.. list-table:: Netlists and DEFs of this build
+   :header-rows: 1
+
+   * - File (under ``build/``)
+     - SHA-256, first 16 digits
+   * - ``ldec_slice/final/ldec_slice.v``
+     - 99df7f107571e630
+   * - ``ldec_slice/final/ldec_slice.def``
+     - 9dba4b4764fb85b0
+   * - ``eco/ldec_slice/final/ldec_slice.v``
+     - 11f4c662ed02b54d
+   * - ``eco/ldec_slice/final/ldec_slice.def``
+     - f5e552c2213eb8c7
+   * - ``eco850/ldec_slice/final/ldec_slice.v``
+     - e56f7f3c087441fb
+   * - ``eco850/ldec_slice/final/ldec_slice.def``
+     - 5fbef09a5d5e756c
+   * - ``ldec_top/final/ldec_top.v``
+     - 4dbf1a4a6aaafec9
+   * - ``ldec_top/final/ldec_top.def``
+     - 5a17752194919e64
+   * - ``eco/ldec_top/final/ldec_top.v``
+     - a237a5710f881ce6
+   * - ``eco/ldec_top/final/ldec_top.def``
+     - 4afe90326df3500b
+   * - ``eco850/ldec_top/final/ldec_top.v``
+     - ce04ac18dce7bdd4
+   * - ``eco850/ldec_top/final/ldec_top.def``
+     - 18de9896663d0890
+
+The layout pictures in doc/ were drawn from these DEFs by ``make
+doc-pictures``.
