@@ -105,10 +105,11 @@ beyond those already accepted, which covers a beat in each of cycles ``c-1``,
 ``c`` and ``c+1`` around a fall. A beat that arrives for a slice with no room
 left (a producer that ignored the rule) is dropped and sets ``ERROR.OVERRUN``.
 All readies are low from the third ``clk`` edge after ``rst_n`` falls, and fall
-within two cycles of ``CTRL.ENABLE`` being cleared. A beat that ``READY`` granted (``READY[s]`` high in the cycle before) is
-taken even when ``ENABLE`` has been cleared since. A beat presented while
-``ENABLE`` is 0 that ``READY`` did not grant is dropped without a flag, and so is
-a beat presented while the core is in reset.
+within two cycles of ``CTRL.ENABLE`` being cleared. A beat that ``READY``
+granted (``READY[s]`` high in the cycle before) is taken even when ``ENABLE``
+has been cleared since. A beat presented while ``ENABLE`` is 0 that ``READY``
+did not grant is dropped without a flag, and so is a beat presented while the
+core is in reset.
 
 ``s_bits_`` is an AXI4-Stream slave. ``s_bits_tready`` is high whenever the core
 is out of reset and ``CTRL.ENABLE`` is 1, and stays high through every chunk.
