@@ -178,3 +178,51 @@ delay in wire.
 
 The layout pictures in doc/ were drawn from these DEFs by ``make
 doc-pictures``.
+
+Sign-off runs
+-------------
+
+Each configuration ran as ``signoff run signoff/NAME.toml --record`` from
+the working checkout at commit d4c465e (later commits change only
+documents and the record), on the databases above. ``make signoff``
+started the two first slices in its two lanes at 23:39 on 2026-12-25 at
+six checks each. The twelve-run bench made each slice's run about twice as
+long as in Release 1.1 (95 and 106 min against 45 and 52). The
+simulator's C++ build of the bench grew: the build of the twelve-run bench
+took 15 min at 8 threads, against 5 min at 4 threads for the ten-run bench
+with the repaired RTL earlier in the session, and its bench module alone is
+a 15 MB C++ file. The bench, coverage, gate-level and mutant checks each
+build it again. What in the new runs makes the file this large was not
+looked into. The
+lanes were then stopped after those two runs, and the others started by
+hand, so that the slow runs could overlap.
+
+The first run of ``ldec_top`` (at 10 checks, started 01:25) was stopped by
+the kernel's out-of-memory killer at 01:59, after a flat measurement of the
+base had been started beside it and ``ldec_slice_eco850``. Two runs of
+``ldec_top_eco`` were stopped the same way at 03:09 and 03:15, four to 25
+minutes after their start, beside the second ``ldec_top`` run and
+``ldec_slice_eco850``: a top's run rises by about 16 to 18 GB in its first
+ten minutes and holds 15 to 20 GB after, and a slice's 8 to 17 GB. Each
+stopped run was started again from the beginning. No check had failed in
+any of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Checks
+     - Verdict
+     - Wall time (UTC)
+   * - ``ldec_slice``
+     - 6
+     - SIGNOFF PASS, 28 passed
+     - 23:39 to 01:14 (95 min)
+   * - ``ldec_slice_eco``
+     - 6
+     - SIGNOFF PASS, 29 passed
+     - 23:39 to 01:25 (106 min)
+   * - ``ldec_slice_eco850``
+     - 5
+     - SIGNOFF PASS, 29 passed
+     - 01:00 to 03:18 (138 min)
