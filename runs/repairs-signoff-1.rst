@@ -226,3 +226,61 @@ any of them.
      - 5
      - SIGNOFF PASS, 29 passed
      - 01:00 to 03:18 (138 min)
+   * - ``ldec_top``
+     - 10
+     - SIGNOFF PASS, 29 passed
+     - 02:05 to 03:59 (114 min), the second run
+
+Figures
+-------
+
+.. list-table:: Figures of the runs (setup at SS, hold at FF; TNS is 0 in every run and mode)
+   :header-rows: 1
+
+   * - Configuration
+     - Setup, func / shift
+     - Hold, func / shift
+     - Drop, VDD / VSS
+     - Power
+     - Mutants caught, all / control
+     - Lines / branches covered
+   * - ``ldec_slice``
+     - +112.7 / +4,340.9 ps
+     - +5.0 / +5.0 ps
+     - 0.44% / 0.44%
+     - 50.3 mW
+     - 27 of 30 / 19 of 20
+     - 100.0% / 100.0%
+   * - ``ldec_slice_eco``
+     - +64.0 / +4,341.8 ps
+     - +6.5 / +6.5 ps
+     - 0.45% / 0.45%
+     - 51.5 mW
+     - 27 of 30 / 19 of 20
+     - 100.0% / 100.0%
+   * - ``ldec_slice_eco850``
+     - +30.1 / +4,341.8 ps
+     - +6.5 / +6.5 ps
+     - 0.47% / 0.47%
+     - 53.6 mW
+     - 27 of 30 / 19 of 20
+     - 100.0% / 100.0%
+   * - ``ldec_top``
+     - +127.7 / +3,838.5 ps
+     - +11.6 / +11.6 ps
+     - 1.13% / 0.85%
+     - 414.2 mW
+     - 28 of 30 / 17 of 20
+     - 100.0% / 99.8%
+
+Drop is the worse point of each rail, and power is that of the workload
+run at the configuration's period.
+
+Mutants that survived in the top's run include two in the new RTL. One
+inverts ``!job_start`` in the ``skip_word`` register of lane 1 of slice 4,
+and one inverts bit 2 of ``ready_seen`` in ``ldec_hyp_route``. The first
+shows only when that lane holds a symbol without a word in a job, and
+``lane_end`` makes lane 0 of slices 0 to 3 do so. The second shows only
+when a hyperprior beat for slice 2 arrives in the three cycles around an
+``ENABLE`` fall, which ``flow_control`` leaves to chance. Both bars are
+met (28 of 30 and 17 of 20), and neither survivor has a test yet.

@@ -43,39 +43,39 @@ ldec_slice_eco850,bench_sustained_rate_pct,99.9
 ldec_slice_eco850,bench_window_cycles,6122
 ldec_slice_eco850,bench_window_from_ns,38737.5
 ldec_slice_eco850,bench_window_to_ns,46682.6
-ldec_slice_eco850,cell_area_um2,7857.41
+ldec_slice_eco850,cell_area_um2,7921.65
 ldec_slice_eco850,core_area_um2,32724.5
 ldec_slice_eco850,die_area_um2,34306.2
-ldec_slice_eco850,eco_added_moved_pct,0.634734
-ldec_slice_eco850,eco_resized_pct,0.374039
+ldec_slice_eco850,eco_added_moved_pct,1.20652
+ldec_slice_eco850,eco_resized_pct,0.0606633
 ldec_slice_eco850,excepted_endpoints,0
 ldec_slice_eco850,exceptions,4
-ldec_slice_eco850,hold_slack_ns,0.005521
+ldec_slice_eco850,hold_slack_ns,0.00646
 ldec_slice_eco850,period_ns,1.176
-ldec_slice_eco850,power_mw,53.5398
-ldec_slice_eco850,setup_slack_ns,0.02779
-ldec_slice_eco850,synth_cells,44102
-ldec_slice_eco850,timed_endpoints,53714
-ldec_slice_eco850,wire_length_um,404157
+ldec_slice_eco850,power_mw,53.6239
+ldec_slice_eco850,setup_slack_ns,0.030128
+ldec_slice_eco850,synth_cells,44497
+ldec_slice_eco850,timed_endpoints,53722
+ldec_slice_eco850,wire_length_um,407245
 ldec_top,bench_cycles,8220
 ldec_top,bench_lat_occupancy_pct,50
 ldec_top,bench_sustained_rate_pct,99.9
 ldec_top,bench_window_cycles,6122
 ldec_top,bench_window_from_ns,38737.5
 ldec_top,bench_window_to_ns,46682.6
-ldec_top,cell_area_um2,5843.1
+ldec_top,cell_area_um2,5862.71
 ldec_top,core_area_um2,51029.1
 ldec_top,die_area_um2,342982
 ldec_top,excepted_endpoints,16
 ldec_top,exceptions,8
-ldec_top,hold_slack_ns,0.01274
+ldec_top,hold_slack_ns,0.011624
 ldec_top,max_delays_ns,11.2987
 ldec_top,period_ns,1.2987
-ldec_top,power_mw,413.566
-ldec_top,setup_slack_ns,0.169482
-ldec_top,synth_cells,25752
-ldec_top,timed_endpoints,46386
-ldec_top,wire_length_um,1.46155e+06
+ldec_top,power_mw,414.163
+ldec_top,setup_slack_ns,0.127731
+ldec_top,synth_cells,25788
+ldec_top,timed_endpoints,46578
+ldec_top,wire_length_um,1.45894e+06
 ldec_top_eco,bench_cycles,8220
 ldec_top_eco,bench_lat_occupancy_pct,50
 ldec_top_eco,bench_sustained_rate_pct,99.9
