@@ -172,6 +172,11 @@ The figures come from ``make measure`` and ``make measure-eco800`` in clean
 rebuild 2 (runs/clean-rebuild-2.rst), and from ``make measure-eco850`` on
 the 850 MHz sign-off runs (runs/eco850-signoff-1.rst), on the sign-off
 runs' databases and parasitics (Own measurements, doc/measurements.rst).
+They are of the layout before the RTL repairs, and have not yet been
+measured on the repaired one, whose tree the same scripts built again. Its
+sign-off runs read the clock at ``clk``'s slice flops 200.3 ps after the
+slice's pin (23.1 ps skew), and at the top's port registers 472.7 ps after
+``clk`` at SS (runs/repairs-signoff-1.rst).
 The 850 MHz revision keeps the same tree as well. The 800 MHz revision
 keeps the base's tree: the sign-off runs of both levels' revisions passed
 their frozen clock tree checks with 0 changes (runs/eco-rounds.rst). The clock
@@ -350,7 +355,7 @@ bump. The 2.5% static drop allowed per rail (15.8 mV at 0.63 V) is shared as
 1.0% inside the slice and 1.5% in the top, because the drops of the two
 levels add. The figures below hold for this bump pattern only.
 
-.. list-table:: Power and static drop at SS, clean rebuild 2 (sign-off runs), the same in Release 1.0
+.. list-table:: Power and static drop at SS, sign-off runs of runs/repairs-signoff-1.rst
    :header-rows: 1
 
    * - Figure
@@ -361,28 +366,27 @@ levels add. The figures below hold for this bump pattern only.
    * - slice drop, VDD / VSS
      - 1.0%
      - 0.44% / 0.44%
-     - 0.46% / 0.45%
-     - 0.49% / 0.47%
+     - 0.45% / 0.45%
+     - 0.47% / 0.47%
    * - top drop, VDD / VSS
      - 1.5%
-     - 1.12% / 0.85%
-     - 1.15% / 0.87%
-     - 1.20% / 0.91%
+     - 1.13% / 0.85%
+     - not signed off on this layout yet
+     - not signed off on this layout yet
    * - slice power, workload run
      - none
-     - 50.2 mW
-     - 51.4 mW
-     - 53.5 mW
+     - 50.3 mW
+     - 51.5 mW
+     - 53.6 mW
    * - block power, slices included, workload run
      - none
-     - 413.6 mW
-     - 423.9 mW
-     - 441.5 mW
+     - 414.2 mW
+     - not signed off on this layout yet
+     - not signed off on this layout yet
 
 The workload is the testbench's sustained 4K run (``+test=workload``), at
-each revision's period (1.176 ns at 850 MHz). The eco850 column comes from
-the 850 MHz sign-off runs (runs/eco850-signoff-1.rst). The slices' power at the top comes from the slice's
-own sign-off run of the same revision.
+each revision's period (1.176 ns at 850 MHz). The slices' power at the top
+comes from the slice's own sign-off run of the same revision.
 
 Hand-off views
 --------------
@@ -454,21 +458,21 @@ arrival at the port registers. They cannot be read without it.
 
 In the 800 MHz revision the slice's netlist, layout, parasitics and timing
 models are new, and its abstract is the base's, byte for byte. The top's
-netlist, layout and parasitics are new as well: they hold the 130 delay
+netlist, layout and parasitics are new as well: they hold the five delay
 cells of the top's round 2 ahead of its input-port registers, and its GDS
 merges the revision's slice (the hashes in the two revisions' ``MANIFEST``
 files).
 
 In the 850 MHz revision the slice's netlist, layout, parasitics and timing
-models are new again (165 cells in a faster Vt), and its abstract is still
-the base's. The top's netlist, DEF and parasitics are the 800 MHz
-revision's, byte for byte, since its round made no edit. Its GDS merges
-the 850 MHz slice.
+models are new again (27 cells in a faster Vt), and its abstract is the
+base's with the SLVT implant layers added as obstructions over the whole
+outline. The top's netlist, layout and parasitics are new too (four cells
+swapped to LVT), and its GDS merges the 850 MHz slice.
 
 Timing results
 --------------
 
-.. list-table:: Worst slack, clean rebuild 2 (runs/clean-rebuild-2.rst) and the revision top after its round 2, the same in Release 1.0 (runs/release-1.0.rst)
+.. list-table:: Worst slack, sign-off runs of runs/repairs-signoff-1.rst
    :header-rows: 1
 
    * - Level, revision
@@ -476,51 +480,51 @@ Timing results
      - Hold, FF (func and shift)
      - Run
    * - ``ldec_slice``, base
-     - +98.2 ps
-     - +5.2 ps
+     - +112.7 ps
+     - +5.0 ps
      - sign-off, ``signoff/ldec_slice.toml``
    * - ``ldec_top``, base
-     - +169.5 ps
-     - +12.7 ps
+     - +127.7 ps
+     - +11.6 ps
      - sign-off, ``signoff/ldec_top.toml``
    * - both levels flat, base
-     - +98.3 ps
-     - +4.8 ps func, +3.6 ps shift
+     - not measured on this layout
+     - not measured on this layout
      - ``make measure``
    * - ``ldec_slice``, eco800
-     - +49.5 ps
-     - +5.5 ps
+     - +64.0 ps
+     - +6.5 ps
      - sign-off, ``signoff/ldec_slice_eco.toml``
    * - ``ldec_top``, eco800
-     - +140.5 ps
-     - +13.2 ps
-     - sign-off, ``signoff/ldec_top_eco.toml``, run 2 (runs/ldec_top_eco-signoff-2.rst)
+     - not signed off on this layout yet
+     - not signed off on this layout yet
+     - sign-off, ``signoff/ldec_top_eco.toml``
    * - both levels flat, eco800
-     - +49.6 ps
-     - +5.5 ps func, +5.5 ps shift
-     - ``make measure-eco800``, after that run
+     - not measured on this layout
+     - not measured on this layout
+     - ``make measure-eco800``
    * - ``ldec_slice``, eco850
-     - +27.8 ps
-     - +5.5 ps
-     - sign-off, ``signoff/ldec_slice_eco850.toml`` (runs/eco850-signoff-1.rst)
+     - +30.1 ps
+     - +6.5 ps
+     - sign-off, ``signoff/ldec_slice_eco850.toml``
    * - ``ldec_top``, eco850
-     - +94.6 ps
-     - +13.2 ps
-     - sign-off, ``signoff/ldec_top_eco850.toml`` (the same record)
+     - not signed off on this layout yet
+     - not signed off on this layout yet
+     - sign-off, ``signoff/ldec_top_eco850.toml``
    * - both levels flat, eco850
-     - +27.8 ps
-     - +5.5 ps func, +5.5 ps shift
-     - ``make measure-eco850``, after those runs
+     - not measured on this layout
+     - not measured on this layout
+     - ``make measure-eco850``
 
 Each level's sign-off times the other level through views: the slice with
 the top's port budgets, the top with the slice's timing models. Flat timing
 links both netlists with each level's parasitics, and reads hold inside a
 slice a little below the slice alone. ``placements.rpt`` of each
 measurement gives the worst setup at SS and hold at FF of every slice
-instance, inside it and across its boundary, in both modes. Every one of
-its 64 entries is positive in all three revisions. At 850 MHz every slice
-instance has +27.8 ps of setup inside it, and the worst boundary entries
-are +160.0 ps of setup and +26.8 ps of hold.
+instance, inside it and across its boundary, in both modes. On the layout
+before the RTL repairs (Release 1.1) every one of its 64 entries was
+positive in all three revisions. The flat measurements have not yet been
+made on the repaired layout.
 
 Typical-only SRAM models
 ------------------------
@@ -531,8 +535,8 @@ The kit's SRAMs (``fakeram_256x64``, ``fakeram7_64x256``,
 rest on them and are estimates:
 
 * The slices' setup and hold on paths into and out of the SRAMs at SS and
-  FF, in each slice sign-off and in flat timing. Of the 280 thinnest hold
-  ends at FF in the slice's ECO round 1, 12 were SRAM inputs.
+  FF, in each slice sign-off and in flat timing. Of the 537 thinnest hold
+  ends at FF in the slice's ECO round 1, 18 were SRAM inputs.
 * The slice's power and the block's power, of which the SRAMs draw most
   (40.9 of 48.7 mW in an earlier slice layout, runs/ldec_top_route_repair.rst).
 * The static drop at both levels. The slice's analysis charges the SRAMs
@@ -571,9 +575,12 @@ Open items
        - +8.8 ps, ``s_hyp_data[117]``
        - 600 / 731
 
-  The base and eco800 figures are from ``make measure-flat`` on the
-  sign-off runs of the working build folder, whose netlists and DEFs
-  equal Release 1.0's, and the eco850 ones from ``make measure-eco850``. The 800 MHz round 2 put its delay cells where func
+  The figures are of the layout before the RTL repairs, where the 800 MHz
+  round 2 mended 130 input-port ends. The base and eco800 figures are from
+  ``make measure-flat`` on the sign-off runs of the working build folder,
+  whose netlists and DEFs equal Release 1.0's, and the eco850 ones from
+  ``make measure-eco850``. On the repaired layout the round mended five
+  ends, and the flat measurements have not yet been made. The 800 MHz round 2 put its delay cells where func
   mode read under 30 ps, so shift mode keeps less margin. The eco850 top
   is the eco800 top, and the 15.4 ps between their func figures comes from the
   reference of the port delays: ``at_mean_arrival`` takes the register
