@@ -174,9 +174,9 @@ the 850 MHz sign-off runs (runs/eco850-signoff-1.rst), on the sign-off
 runs' databases and parasitics (Own measurements, doc/measurements.rst).
 They are of the layout before the RTL repairs, and have not yet been
 measured on the repaired one, whose tree the same scripts built again. Its
-sign-off runs read the clock at ``clk``'s slice flops 200.3 ps after the
-slice's pin (23.1 ps skew), and at the top's port registers 472.7 ps after
-``clk`` at SS (runs/repairs-signoff-1.rst).
+sign-off runs give a clock latency (the figure ``clock_latency_ns``) of
+200.3 ps in the slice, with 23.1 ps of skew, and 472.7 ps in the top, at
+SS (runs/repairs-signoff-1.rst).
 The 850 MHz revision keeps the same tree as well. The 800 MHz revision
 keeps the base's tree: the sign-off runs of both levels' revisions passed
 their frozen clock tree checks with 0 changes (runs/eco-rounds.rst). The clock
