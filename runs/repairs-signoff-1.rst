@@ -203,9 +203,15 @@ base had been started beside it and ``ldec_slice_eco850``. Two runs of
 ``ldec_top_eco`` were stopped the same way at 03:09 and 03:15, four to 25
 minutes after their start, beside the second ``ldec_top`` run and
 ``ldec_slice_eco850``: a top's run rises by about 16 to 18 GB in its first
-ten minutes and holds 15 to 20 GB after, and a slice's 8 to 17 GB. Each
-stopped run was started again from the beginning. No check had failed in
-any of them.
+ten minutes and holds 15 to 20 GB after, and a slice's 8 to 17 GB. No check
+had failed in any of them.
+
+The third run of ``ldec_top_eco`` (at 6 checks, from 03:18) had just begun
+its DRC at 04:04, and ``ldec_top_eco850`` (at 9 checks) had run for five
+minutes. A top's DRC is 702 windows, one check slot each, about a minute a
+window on this machine, so neither could have ended before the end of the
+session. Both were stopped, and ``ldec_top_eco`` was started once more
+alone, at 15 checks. ``ldec_top_eco850`` was not run again.
 
 .. list-table::
    :header-rows: 1
