@@ -488,8 +488,8 @@ Timing results
      - +11.6 ps
      - sign-off, ``signoff/ldec_top.toml``
    * - both levels flat, base
-     - not measured on this layout
-     - not measured on this layout
+     - +112.7 ps
+     - +5.0 ps func, +5.0 ps shift
      - ``make measure``
    * - ``ldec_slice``, eco800
      - +64.0 ps
@@ -523,8 +523,9 @@ slice a little below the slice alone. ``placements.rpt`` of each
 measurement gives the worst setup at SS and hold at FF of every slice
 instance, inside it and across its boundary, in both modes. On the layout
 before the RTL repairs (Release 1.1) every one of its 64 entries was
-positive in all three revisions. The flat measurements have not yet been
-made on the repaired layout.
+positive in all three revisions. On the repaired layout the base's 64
+entries are all positive too, the worst being +112.7 ps of setup and +5.0 ps
+of hold inside a slice, and +238.1 ps and +40.2 ps across its boundary.
 
 Typical-only SRAM models
 ------------------------
@@ -575,7 +576,10 @@ Open items
        - +8.8 ps, ``s_hyp_data[117]``
        - 600 / 731
 
-  The figures are of the layout before the RTL repairs, where the 800 MHz
+  On the repaired layout the base's flat measurement (runs/repairs-signoff-1.rst)
+  reads the worst input-port end at +25.4 ps in func and +20.8 ps in shift,
+  both ``s_hyp_data[229]``, with 30 and 214 input-port ends under 30 ps.
+  The table is of the layout before the RTL repairs, where the 800 MHz
   round 2 mended 130 input-port ends. The base and eco800 figures are from
   ``make measure-flat`` on the sign-off runs of the working build folder,
   whose netlists and DEFs equal Release 1.0's, and the eco850 ones from
