@@ -237,6 +237,37 @@ alone, at 15 checks. ``ldec_top_eco850`` was not run again.
      - SIGNOFF PASS, 29 passed
      - 02:05 to 03:59 (114 min), the second run
 
+Own scripts
+-----------
+
+``scan-sim``, ``scan-sim-eco800``, ``scan-sim-eco850`` and ``xcheck`` ran
+from 01:25 to 01:27, each with exit status 0. ``make measure`` ran from
+04:04 to 04:45 beside the 800 MHz top's run, at two threads a session, on
+the base's sign-off databases and parasitics, and printed ``measure:
+PASS``. Its first run, at 01:53, was stopped together with the first
+``ldec_top`` run.
+
+.. code-block:: text
+
+    FIGURE flat_func_SS_setup_wns_ps 112.7
+    FIGURE flat_func_FF_hold_wns_ps 5.0
+    FIGURE flat_shift_FF_hold_wns_ps 5.0
+    PASS placements: 64 entries, none negative
+    FIGURE latency_clk_slice_max_ps 482.8
+    FIGURE latency_clk_top_max_ps 516.7
+    FIGURE latency_axil_clk_top_max_ps 469.4
+    FIGURE skew_clk_both_levels_ps 62.6
+    FIGURE slice_utilization_pct 52.23
+    FIGURE channel_max_um 11.880
+    FIGURE pipeline_latency_lane0_cycles 12
+    FIGURE pipeline_latency_lane1_cycles 12
+    measure: PASS
+
+The worst input-port ends in flat hold at FF are +25.4 ps in func and
++20.8 ps in shift, both ``s_hyp_data[229]`` into ``u_hyp_route``, with 30
+and 214 input-port ends under 30 ps (``hold_under30.rpt``). Before the
+repairs the base read +4.8 and +3.6 ps there.
+
 Figures
 -------
 
