@@ -325,4 +325,4 @@ cells, taps and macros over the core.
      - not read
      - 0
      - 7,890 / 7,922 / 7,922 slice, 5,863 base top
-     - 52.23% base slice (``make measure``, stopped run)
+     - 52.23% base slice (``make measure``)
