@@ -371,7 +371,7 @@ levels add. The figures below hold for this bump pattern only.
    * - top drop, VDD / VSS
      - 1.5%
      - 1.13% / 0.85%
-     - not signed off on this layout yet
+     - 1.15% / 0.88%
      - not signed off on this layout yet
    * - slice power, workload run
      - none
@@ -381,7 +381,7 @@ levels add. The figures below hold for this bump pattern only.
    * - block power, slices included, workload run
      - none
      - 414.2 mW
-     - not signed off on this layout yet
+     - 424.5 mW
      - not signed off on this layout yet
 
 The workload is the testbench's sustained 4K run (``+test=workload``), at
@@ -496,8 +496,8 @@ Timing results
      - +6.5 ps
      - sign-off, ``signoff/ldec_slice_eco.toml``
    * - ``ldec_top``, eco800
-     - not signed off on this layout yet
-     - not signed off on this layout yet
+     - +79.0 ps
+     - +11.6 ps
      - sign-off, ``signoff/ldec_top_eco.toml``
    * - both levels flat, eco800
      - not measured on this layout

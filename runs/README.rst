@@ -318,11 +318,11 @@ cells, taps and macros over the core.
      - 7,841 / 7,857 / 7,857 slice, 5,843 / 5,851 / 5,851 top
      - 52.07% / 52.12% / 52.12% slice
    * - `repairs-signoff-1 <repairs-signoff-1.rst>`_
-     - RTL repairs of early job inputs, granted beats at an ENABLE clear and a lane's substream end; new base and both revisions' rounds; sign-off of the three slices and the base top, SIGNOFF PASS; the 800 MHz top's run in progress at the end of the session, the 850 MHz top's not run
-     - +112.7 / +64.0 / +30.1 slice, +127.7 base top
+     - RTL repairs of early job inputs, granted beats at an ENABLE clear and a lane's substream end; new base and both revisions' rounds; sign-off of the three slices, the base top and the 800 MHz top, SIGNOFF PASS; the 850 MHz top not signed off (its run stopped for time)
+     - +112.7 / +64.0 / +30.1 slice, +127.7 / +79.0 top
      - 0
-     - +5.0 / +6.5 / +6.5 slice, +11.6 base top (FF)
+     - +5.0 / +6.5 / +6.5 slice, +11.6 / +11.6 top (FF)
      - not read
      - 0
-     - 7,890 / 7,922 / 7,922 slice, 5,863 base top
+     - 7,890 / 7,922 / 7,922 slice, 5,863 / 5,863 top
      - 52.23% base slice (``make measure``)

@@ -236,6 +236,14 @@ alone, at 15 checks. ``ldec_top_eco850`` was not run again.
      - 10
      - SIGNOFF PASS, 29 passed
      - 02:05 to 03:59 (114 min), the second run
+   * - ``ldec_top_eco``
+     - 15
+     - SIGNOFF PASS, 30 passed
+     - 04:04 to 05:19 (75 min), the fourth run, alone
+   * - ``ldec_top_eco850``
+     - 
+     - not signed off (stopped after five minutes)
+     - 
 
 Own scripts
 -----------
@@ -309,6 +317,13 @@ Figures
      - 414.2 mW
      - 28 of 30 / 17 of 20
      - 100.0% / 99.8%
+   * - ``ldec_top_eco``
+     - +79.0 / +3,838.5 ps
+     - +11.6 / +11.6 ps
+     - 1.15% / 0.88%
+     - 424.5 mW
+     - 28 of 30 / 17 of 20
+     - 100.0% / 99.8%
 
 Drop is the worse point of each rail, and power is that of the workload
 run at the configuration's period.
@@ -320,4 +335,5 @@ shows only when that lane holds a symbol without a word in a job, and
 ``lane_end`` makes lane 0 of slices 0 to 3 do so. The second shows only
 when a hyperprior beat for slice 2 arrives in the three cycles around an
 ``ENABLE`` fall, which ``flow_control`` leaves to chance. Both bars are
-met (28 of 30 and 17 of 20), and neither survivor has a test yet.
+met (28 of 30 and 17 of 20 in both top runs), and neither survivor has a
+test yet.

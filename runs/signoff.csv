@@ -82,21 +82,21 @@ ldec_top_eco,bench_sustained_rate_pct,99.9
 ldec_top_eco,bench_window_cycles,6122
 ldec_top_eco,bench_window_from_ns,38737.5
 ldec_top_eco,bench_window_to_ns,46682.6
-ldec_top_eco,cell_area_um2,5850.68
+ldec_top_eco,cell_area_um2,5863
 ldec_top_eco,core_area_um2,51029.1
 ldec_top_eco,die_area_um2,342982
-ldec_top_eco,eco_added_moved_pct,0.317065
+ldec_top_eco,eco_added_moved_pct,0.0120534
 ldec_top_eco,eco_resized_pct,0
 ldec_top_eco,excepted_endpoints,16
 ldec_top_eco,exceptions,8
-ldec_top_eco,hold_slack_ns,0.013238
+ldec_top_eco,hold_slack_ns,0.011624
 ldec_top_eco,max_delays_ns,11.25
 ldec_top_eco,period_ns,1.25
-ldec_top_eco,power_mw,423.87
-ldec_top_eco,setup_slack_ns,0.140456
-ldec_top_eco,synth_cells,40993
-ldec_top_eco,timed_endpoints,46386
-ldec_top_eco,wire_length_um,1.46161e+06
+ldec_top_eco,power_mw,424.49
+ldec_top_eco,setup_slack_ns,0.079031
+ldec_top_eco,synth_cells,41474
+ldec_top_eco,timed_endpoints,46578
+ldec_top_eco,wire_length_um,1.45895e+06
 ldec_top_eco850,bench_cycles,8220
 ldec_top_eco850,bench_lat_occupancy_pct,50
 ldec_top_eco850,bench_sustained_rate_pct,99.9
