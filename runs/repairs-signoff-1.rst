@@ -92,7 +92,9 @@ Layout
 
 The repaired RTL was built from synthesis to GDS at both levels, and
 ``make eco`` and ``make eco850`` redid the rounds on the new databases, in
-the working build folder at commit 1d35a3b (the RTL of commit b9acf98).
+the working build folder with the RTL of commit b9acf98. ``make signoff``
+at commit d4c465e built the rounds once more, since their scripts' comments
+had changed, and the netlists and DEFs came out byte for byte the same.
 Every equivalence proof of the rounds passed. The new base has 44,508
 frozen instances in the slice and 41,482 in the top (standard cells and
 macros, without fill, decap and tap cells, as ``scripts/eco_disturbance.py``
