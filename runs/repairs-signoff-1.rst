@@ -278,6 +278,13 @@ The worst input-port ends in flat hold at FF are +25.4 ps in func and
 and 214 input-port ends under 30 ps (``hold_under30.rpt``). Before the
 repairs the base read +4.8 and +3.6 ps there.
 
+``make measure-eco800`` started at 04:46, at two threads a session, on the
+800 MHz top's sign-off run and the 800 MHz slice's. At 05:43, when the
+record was written, it had printed its func-mode flat timing and was in
+shift mode, so it is not a finished measurement: flat setup at SS +64.0 ps
+and flat hold at FF +6.4 ps in func mode, SLVT share 0% at both levels and
+slice utilization 52.32%. ``make measure-eco850`` was not run.
+
 Figures
 -------
 
