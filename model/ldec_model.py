@@ -928,8 +928,72 @@ class LaneNextCase(Case):
         return LaneEndCase().make_coefficients()
 
 
+class LaneTailCase(Case):
+    """Every lane of the eight slices ends its needed words on word 15 of a beat that is not marked last, and
+    takes that word at or before symbol LAST_TAKE. One more chunk of a single beat, marked last, follows. When
+    that chunk is held back, the lane's last symbols take no word while none is queued. Every slice ends with
+    BITS. On the same tables and coefficients as the lane end case."""
+
+    LAST_TAKE = 1000
+    QUIET_FROM = 990
+
+    def __init__(self):
+        super().__init__("lane_tail", 1, range(SLICES), 811)
+        self.attempts = {}
+        self.last_takes = {}
+        self.flags_intended = {number: STS_BITS for number in self.slices}
+
+    def make_coefficients(self):
+        return LaneEndCase().make_coefficients()
+
+    def damage(self):
+        for number in self.slices:
+            for lane in range(LANES):
+                self.fit_lane(number, lane)
+
+    def fit_lane(self, number, lane):
+        stimulus = self.stimulus[number]
+        contexts = stimulus.contexts[lane]
+        rng = random.Random(1000 * self.rng.randrange(1 << 20) + 2 * number + lane)
+        for attempt in range(1, 5000):
+            # The tail takes the most likely residual, which costs little
+            residuals = [0 if symbol >= self.QUIET_FROM else distribution.draw(rng)
+                         for symbol, (_, _, distribution) in enumerate(contexts)]
+            symbols = [(distribution.start(residual), distribution.frequency(residual))
+                       for residual, (_, _, distribution) in zip(residuals, contexts)]
+            words = encode_lane(symbols)
+            if len(words) % BEAT_WORDS:
+                continue
+            beats = [(words[index:index + BEAT_WORDS], index + BEAT_WORDS == len(words))
+                     for index in range(0, len(words), BEAT_WORDS)]
+            decoder = LaneDecoder(Substream(beats))
+            for _, _, distribution in contexts:
+                decoder.decode(cumulative(distribution.frequencies))
+            if 0 <= decoder.last_take <= self.LAST_TAKE:
+                break
+        else:
+            raise ValueError("no substream fits lane %d of slice %d" % (lane, number))
+        self.attempts[number, lane] = attempt
+        self.last_takes[number, lane] = decoder.last_take
+
+        stimulus.symbols[lane] = symbols
+        stimulus.words[lane] = words
+        for residual, (key, mean, _) in zip(residuals, contexts):
+            stimulus.latents[key] = clamp(residual + mean, -128, 127)
+
+        # Needed words in unmarked chunks, then the extra chunk marked last
+        lengths = chunk_lengths(len(words) // BEAT_WORDS, self.chunk_policy, self.rng)
+        lines = make_chunks(words, 2 * number + lane, lengths)
+        _, headers = payload_positions(lines)
+        lines[headers[-1]] &= ~(1 << 11)
+        lines += [(2 * number + lane) | 1 << 8 | 1 << 11,
+                  pack_beat([self.rng.getrandbits(16) for _ in range(BEAT_WORDS)])]
+        stimulus.lanes[lane] = lines
+        stimulus.chunks[lane] = len(lengths) + 1
+
+
 CASES = (RandomCase, WorkloadCase, MotionCase, StarveCase, R10Case, CorruptCase, TruncatedCase, EarlyCase,
-         EarlyNextCase, LaneEndCase, LaneNextCase)
+         EarlyNextCase, LaneEndCase, LaneNextCase, LaneTailCase)
 
 
 # Case files
@@ -1097,6 +1161,19 @@ def command_cases(arguments):
             if not problems:
                 print("lane_next: decodes from the beat that lane_end leaves queued on lane 0 of slices 0 to 3")
             failures += problems
+        if case.name == "lane_tail":
+            takes = sorted(case.last_takes.values())
+            if len(takes) != SLICES * LANES or takes[-1] > case.LAST_TAKE:
+                print("lane_tail: a lane takes its last word after symbol %d" % case.LAST_TAKE)
+                failures += 1
+            else:
+                print("lane_tail: the 16 lanes take their last word, word 15 of a beat, at symbols %d to %d"
+                      % (takes[0], takes[-1]))
+            for number in case.slices:
+                shortened = [Substream(parse_chunks(case.stimulus[number].lanes[lane][:-2])) for lane in range(LANES)]
+                if case.decode(number, substreams=shortened)[:2] != results[number][:2]:
+                    print("lane_tail: slice %d decodes differently without its extra chunks" % number)
+                    failures += 1
         if case.name == "r10":
             wrong, _, _ = case.decode(0, mirror=4096)
             differing = sum(1 for got, want in zip(wrong, results[0][0]) if got != want)

@@ -420,6 +420,13 @@ module ldec_tb;
   // chunk is cut at the job boundary
   bit bits_through = 1'b0;
 
+  // Junk beats that READY did not grant, presented on the motion vector,
+  // hyperprior and fill ports while no beat is due, each for the slices in
+  // turn; counted per port and slice
+  bit ungranted_on = 1'b0;
+  int ungranted_turn = 0;
+  int ungranted_sent [3][8];
+
   // Port use in the current job: beats sent, and cycles in which beats were
   // waiting but no destination was allowed
   int port_beats [4];
@@ -516,6 +523,12 @@ module ldec_tb;
       end
       s_mv_valid = 1'b0;
       s_mv_data = idle_junk ? {$urandom, $urandom} : '0;
+      if (ungranted_on && mv_ready_before[ungranted_turn % 8] !== 1'b1) begin
+        s_mv_valid = 1'b1;
+        s_mv_data = {$urandom, $urandom};
+        s_mv_data[14:12] = 3'(ungranted_turn % 8);
+        ungranted_sent[0][ungranted_turn % 8] = ungranted_sent[0][ungranted_turn % 8] + 1;
+      end
     end
     mv_ready_before = s_mv_ready;
   end
@@ -551,6 +564,12 @@ module ldec_tb;
       s_hyp_valid = 1'b0;
       s_hyp_tag = idle_junk ? 3'($urandom) : '0;
       s_hyp_data = idle_junk ? junk256() : '0;
+      if (ungranted_on && hyp_ready_before[(ungranted_turn + 3) % 8] !== 1'b1) begin
+        s_hyp_valid = 1'b1;
+        s_hyp_tag = 3'((ungranted_turn + 3) % 8);
+        s_hyp_data = junk256();
+        ungranted_sent[1][(ungranted_turn + 3) % 8] = ungranted_sent[1][(ungranted_turn + 3) % 8] + 1;
+      end
     end
     hyp_ready_before = s_hyp_ready;
   end
@@ -608,6 +627,13 @@ module ldec_tb;
       s_ref_valid = 1'b0;
       s_ref_tag = idle_junk ? 12'($urandom) : '0;
       s_ref_data = idle_junk ? junk256() : '0;
+      if (ungranted_on && ref_ready_before[(ungranted_turn + 6) % 8] !== 1'b1) begin
+        s_ref_valid = 1'b1;
+        s_ref_tag = 12'($urandom);
+        s_ref_tag[2:0] = 3'((ungranted_turn + 6) % 8);
+        s_ref_data = junk256();
+        ungranted_sent[2][(ungranted_turn + 6) % 8] = ungranted_sent[2][(ungranted_turn + 6) % 8] + 1;
+      end
     end
     ref_ready_before = s_ref_ready;
   end
@@ -2162,6 +2188,52 @@ module ldec_tb;
     end
   endtask
 
+  // Beats that READY did not grant, sent for every slice on the motion
+  // vector, hyperprior and fill ports while CTRL.ENABLE is 0 and every ready
+  // has been low for some cycles. Each must be dropped without OVERRUN, so
+  // the next job decodes as if none had come.
+  task automatic send_ungranted(input int cycles);
+    int low_for;
+    int waited;
+    reg_write(REG_CTRL, 32'h0, OKAY);
+    low_for = 0;
+    waited = 0;
+    while (low_for < 4 && waited < 100) begin
+      @(tick);
+      waited = waited + 1;
+      low_for = ({s_mv_ready, s_hyp_ready, s_ref_ready} === '0) ? low_for + 1 : 0;
+    end
+    if (low_for < 4) begin
+      fail("readies still high 100 cycles after CTRL.ENABLE was cleared");
+    end
+    for (int port = 0; port < 3; port++) begin
+      for (int s = 0; s < 8; s++) begin
+        ungranted_sent[port][s] = 0;
+      end
+    end
+    ungranted_on = 1'b1;
+    for (int i = 0; i < cycles; i++) begin
+      ungranted_turn = i;
+      @(tick);
+    end
+    ungranted_on = 1'b0;
+    repeat (8) @(tick);
+    for (int port = 0; port < 3; port++) begin
+      for (int s = 0; s < 8; s++) begin
+        if (ungranted_sent[port][s] == 0) begin
+          fail($sformatf("no beat that READY did not grant was sent on port %0d for slice %0d", port, s));
+        end
+      end
+    end
+    $display("%t BENCH %0d cycles of beats that READY did not grant, for every slice on the mv, hyp and ref ports",
+             $realtime, cycles);
+    reg_expect(REG_ERROR, 32'h0, 32'hF, "ERROR after beats that READY did not grant");
+    for (int s = 0; s < 8; s++) begin
+      reg_expect(REG_SLICE_STS + 12'(4 * s), 32'h0, 32'h1F, $sformatf("SLICE_STS[%0d] after beats that READY did not grant", s));
+    end
+    enable_core();
+  endtask
+
   task automatic restart_core();
     core_reset_pulse(4);
     wait_core_ready();
@@ -2190,6 +2262,10 @@ module ldec_tb;
     start_job();
     pause_enable(6);
     finish_job(0);
+
+    // beats that READY did not grant, sent while ENABLE is 0, ahead of the
+    // next job on every slice
+    send_ungranted(48);
 
     // the next job's vectors and hyperprior beats behind a job of other rows
     start_job();
@@ -2246,6 +2322,20 @@ module ldec_tb;
     start_job();
     finish_job(0);
     bits_through = 1'b0;
+
+    // every lane of the eight slices takes its last word, word 15 of a beat
+    // not marked last, at or before symbol 989, and its extra chunk is never
+    // sent, so its last symbols retire with no word queued
+    restart_core();
+    load_case("lane_tail");
+    for (int lane = 0; lane < 16; lane++) begin
+      bits_withheld[lane] = EXTRA_LINES;
+    end
+    start_job();
+    finish_job(0);
+    for (int lane = 0; lane < 16; lane++) begin
+      bits_withheld[lane] = 0;
+    end
   endtask
 
   // Main sequence
