@@ -372,7 +372,7 @@ levels add. The figures below hold for this bump pattern only.
      - 1.5%
      - 1.13% / 0.85%
      - 1.15% / 0.88%
-     - not signed off on this layout yet
+     - 1.20% / 0.91%
    * - slice power, workload run
      - none
      - 50.3 mW
@@ -382,7 +382,7 @@ levels add. The figures below hold for this bump pattern only.
      - none
      - 414.2 mW
      - 424.5 mW
-     - not signed off on this layout yet
+     - 442.1 mW
 
 The workload is the testbench's sustained 4K run (``+test=workload``), at
 each revision's period (1.176 ns at 850 MHz). The slices' power at the top
@@ -508,8 +508,8 @@ Timing results
      - +6.5 ps
      - sign-off, ``signoff/ldec_slice_eco850.toml``
    * - ``ldec_top``, eco850
-     - not signed off on this layout yet
-     - not signed off on this layout yet
+     - +41.7 ps
+     - +11.6 ps
      - sign-off, ``signoff/ldec_top_eco850.toml``
    * - both levels flat, eco850
      - not measured on this layout

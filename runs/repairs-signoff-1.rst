@@ -213,7 +213,8 @@ its DRC at 04:04, and ``ldec_top_eco850`` (at 9 checks) had run for five
 minutes. A top's DRC is 702 windows, one check slot each, about a minute a
 window on this machine, so neither could have ended before the end of the
 session. Both were stopped, and ``ldec_top_eco`` was started once more
-alone, at 15 checks. ``ldec_top_eco850`` was not run again.
+alone, at 15 checks. ``ldec_top_eco850`` was signed off in the next
+session (runs/repairs-signoff-2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -243,9 +244,9 @@ alone, at 15 checks. ``ldec_top_eco850`` was not run again.
      - SIGNOFF PASS, 30 passed
      - 04:04 to 05:19 (75 min), the fourth run, alone
    * - ``ldec_top_eco850``
-     - 
-     - not signed off (stopped after five minutes)
-     - 
+     - 12
+     - SIGNOFF PASS, 30 passed (runs/repairs-signoff-2.rst)
+     - 07:07 to 08:52 (105 min) the next day
 
 Own scripts
 -----------
@@ -333,6 +334,13 @@ Figures
      - 424.5 mW
      - 28 of 30 / 17 of 20
      - 100.0% / 99.8%
+   * - ``ldec_top_eco850``
+     - +41.7 / +3,838.5 ps
+     - +11.6 / +11.6 ps
+     - 1.20% / 0.91%
+     - 442.1 mW
+     - 28 of 30 / 17 of 20
+     - 100.0% / 99.8%
 
 Drop is the worse point of each rail, and power is that of the workload
 run at the configuration's period.
@@ -343,6 +351,6 @@ and one inverts bit 2 of ``ready_seen`` in ``ldec_hyp_route``. The first
 shows only when that lane holds a symbol without a word in a job, and
 ``lane_end`` makes lane 0 of slices 0 to 3 do so. The second shows only
 when a hyperprior beat for slice 2 arrives in the three cycles around an
-``ENABLE`` fall, which ``flow_control`` leaves to chance. Both bars are
-met (28 of 30 and 17 of 20 in both top runs), and neither survivor has a
-test yet.
+``ENABLE`` fall, which ``flow_control`` left to chance. Both bars are
+met (28 of 30 and 17 of 20 in the three top runs). The tests that catch
+both came after these runs (runs/repairs-signoff-2.rst).

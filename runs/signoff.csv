@@ -103,18 +103,18 @@ ldec_top_eco850,bench_sustained_rate_pct,99.9
 ldec_top_eco850,bench_window_cycles,6122
 ldec_top_eco850,bench_window_from_ns,38737.5
 ldec_top_eco850,bench_window_to_ns,46682.6
-ldec_top_eco850,cell_area_um2,5850.68
+ldec_top_eco850,cell_area_um2,5863
 ldec_top_eco850,core_area_um2,51029.1
 ldec_top_eco850,die_area_um2,342982
-ldec_top_eco850,eco_added_moved_pct,0.317065
-ldec_top_eco850,eco_resized_pct,0
+ldec_top_eco850,eco_added_moved_pct,0.0120534
+ldec_top_eco850,eco_resized_pct,0.00964274
 ldec_top_eco850,excepted_endpoints,16
 ldec_top_eco850,exceptions,8
-ldec_top_eco850,hold_slack_ns,0.013238
+ldec_top_eco850,hold_slack_ns,0.011624
 ldec_top_eco850,max_delays_ns,11.176
 ldec_top_eco850,period_ns,1.176
-ldec_top_eco850,power_mw,441.49
-ldec_top_eco850,setup_slack_ns,0.09456
-ldec_top_eco850,synth_cells,40993
-ldec_top_eco850,timed_endpoints,46386
-ldec_top_eco850,wire_length_um,1.46161e+06
+ldec_top_eco850,power_mw,442.069
+ldec_top_eco850,setup_slack_ns,0.041666
+ldec_top_eco850,synth_cells,41474
+ldec_top_eco850,timed_endpoints,46578
+ldec_top_eco850,wire_length_um,1.45895e+06
