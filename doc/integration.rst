@@ -144,44 +144,40 @@ With the ``BUFx4_ASAP7_75t_R`` that the constraints assume, the trunk took
      - eco850
    * - ``clk`` to slice flops
      - 595 ps
-     - 465.1 to 500.4 ps, mean 482.2
-     - 465.1 to 500.4 ps, mean 482.2
-     - 465.1 to 500.4 ps, mean 482.2
+     - 454.0 to 482.8 ps, mean 468.9
+     - 454.0 to 482.8 ps, mean 468.9
+     - 454.0 to 482.8 ps, mean 468.9
    * - ``clk`` to top flops
      - 595 ps
-     - 499.0 to 529.8 ps, mean 515.0
-     - 499.0 to 529.8 ps, mean 515.0
-     - 499.0 to 529.8 ps, mean 515.0
+     - 480.3 to 516.7 ps, mean 496.5
+     - 480.3 to 516.7 ps, mean 496.5
+     - 480.3 to 516.7 ps, mean 496.5
    * - ``axil_clk`` to its flops
      - 714 ps
-     - 473.8 to 477.2 ps
-     - 473.8 to 477.2 ps
-     - 473.9 to 477.2 ps
+     - 465.9 to 469.4 ps
+     - 465.9 to 469.4 ps
+     - 465.9 to 469.4 ps
    * - skew over the flops of both levels
      - 100 ps
-     - 64.7 ps
-     - 64.7 ps
-     - 64.7 ps
+     - 62.6 ps
+     - 62.6 ps
+     - 62.6 ps
    * - slice clock pin to slice flops
      - 250 ps planned
-     - 212 ps, 19.1 ps skew (slice sign-off 4)
-     - as the base
-     - 212.2 ps, 19.1 ps skew (850 MHz slice sign-off)
+     - 200.3 ps, 23.1 ps skew (slice sign-off)
+     - 200.3 ps, 23.1 ps skew (800 MHz slice sign-off)
+     - 200.3 ps, 23.1 ps skew (850 MHz slice sign-off)
 
-The figures come from ``make measure`` and ``make measure-eco800`` in clean
-rebuild 2 (runs/clean-rebuild-2.rst), and from ``make measure-eco850`` on
-the 850 MHz sign-off runs (runs/eco850-signoff-1.rst), on the sign-off
-runs' databases and parasitics (Own measurements, doc/measurements.rst).
-They are of the layout before the RTL repairs, and have not yet been
-measured on the repaired one, whose tree the same scripts built again. Its
-sign-off runs give a clock latency (the figure ``clock_latency_ns``) of
-200.3 ps in the slice, with 23.1 ps of skew, and 472.7 ps in the top, at
-SS (runs/repairs-signoff-1.rst).
-The 850 MHz revision keeps the same tree as well. The 800 MHz revision
-keeps the base's tree: the sign-off runs of both levels' revisions passed
-their frozen clock tree checks with 0 changes (runs/eco-rounds.rst). The clock
-reaches a slice's clock pin 282.5 to 296.3 ps after ``clk`` (the unbuffered
-trunk and the H-tree), and its flops about 192.5 ps later.
+The figures come from ``make measure`` (runs/repairs-signoff-1.rst) and
+``make measure-eco800`` and ``measure-eco850`` (runs/repairs-signoff-2.rst),
+on the repaired layout's sign-off runs' databases and parasitics (Own
+measurements, doc/measurements.rst), and the last row from the figure
+``clock_latency_ns`` of each slice's sign-off run at SS.
+Both revisions keep the base's tree: the sign-off runs of both levels'
+revisions passed their frozen clock tree checks with 0 changes
+(runs/repairs-signoff-1.rst and -2). The clock reaches a slice's clock pin
+270.8 to 273.5 ps after ``clk`` (the unbuffered trunk and the H-tree), and
+its flops 196.4 to 196.5 ps later on average (the same three measurements).
 
 Port budgets
 ------------
@@ -500,8 +496,8 @@ Timing results
      - +11.6 ps
      - sign-off, ``signoff/ldec_top_eco.toml``
    * - both levels flat, eco800
-     - not measured on this layout
-     - not measured on this layout
+     - +64.0 ps
+     - +6.4 ps func, +6.5 ps shift
      - ``make measure-eco800``
    * - ``ldec_slice``, eco850
      - +30.1 ps
@@ -512,8 +508,8 @@ Timing results
      - +11.6 ps
      - sign-off, ``signoff/ldec_top_eco850.toml``
    * - both levels flat, eco850
-     - not measured on this layout
-     - not measured on this layout
+     - +30.2 ps
+     - +6.4 ps func, +6.5 ps shift
      - ``make measure-eco850``
 
 Each level's sign-off times the other level through views: the slice with
@@ -523,9 +519,12 @@ slice a little below the slice alone. ``placements.rpt`` of each
 measurement gives the worst setup at SS and hold at FF of every slice
 instance, inside it and across its boundary, in both modes. On the layout
 before the RTL repairs (Release 1.1) every one of its 64 entries was
-positive in all three revisions. On the repaired layout the base's 64
-entries are all positive too, the worst being +112.7 ps of setup and +5.0 ps
-of hold inside a slice, and +238.1 ps and +40.2 ps across its boundary.
+positive in all three revisions. On the repaired layout all 64 entries are
+positive in all three revisions too. The worst are, inside a slice and
+across its boundary: +112.7 ps and +238.1 ps of setup and +5.0 ps and
++40.2 ps of hold in the base, +64.0 ps and +189.4 ps and +6.4 ps and
++40.2 ps in eco800, and +30.2 ps and +138.1 ps and +6.4 ps and +40.2 ps in
+eco850 (runs/repairs-signoff-1.rst and -2).
 
 Typical-only SRAM models
 ------------------------
@@ -564,35 +563,25 @@ Open items
        - shift at FF
        - input-port ends under 30 ps, func / shift
      * - base
-       - +4.8 ps, ``s_hyp_data[195]``
-       - +3.6 ps, ``s_hyp_data[195]``
-       - 714 / 752
+       - +25.4 ps, ``s_hyp_data[229]``
+       - +20.8 ps, ``s_hyp_data[229]``
+       - 30 / 214
      * - eco800
-       - +27.0 ps, ``s_hyp_data[117]``
-       - +8.7 ps, ``s_hyp_data[117]``
-       - 3 / 732
+       - +24.0 ps, ``s_hyp_data[229]``
+       - +22.2 ps, ``s_hyp_data[229]``
+       - 67 / 163
      * - eco850
-       - +11.6 ps, ``s_hyp_data[117]``
-       - +8.8 ps, ``s_hyp_data[117]``
-       - 600 / 731
+       - +24.0 ps, ``s_hyp_data[229]``
+       - +22.2 ps, ``s_hyp_data[229]``
+       - 67 / 163
 
-  On the repaired layout the base's flat measurement (runs/repairs-signoff-1.rst)
-  reads the worst input-port end at +25.4 ps in func and +20.8 ps in shift,
-  both ``s_hyp_data[229]``, with 30 and 214 input-port ends under 30 ps.
-  The table is of the layout before the RTL repairs, where the 800 MHz
-  round 2 mended 130 input-port ends. The base and eco800 figures are from
-  ``make measure-flat`` on the sign-off runs of the working build folder,
-  whose netlists and DEFs equal Release 1.0's, and the eco850 ones from
-  ``make measure-eco850``. On the repaired layout the round mended five
-  ends, and the flat measurements have not yet been made. The 800 MHz round 2 put its delay cells where func
-  mode read under 30 ps, so shift mode keeps less margin. The eco850 top
-  is the eco800 top, and the 15.4 ps between their func figures comes from the
-  reference of the port delays: ``at_mean_arrival`` takes the register
-  nearest the mean arrival (298.15 ps at FF in both), and the two flat
-  sessions took different registers, whose early arrivals are 292.6 and
-  277.1 ps. The design's worst hold stays inside the slices (+5.5 ps at
-  SRAM inputs). Drivers of these ports must give at least the hold above,
-  and the base's +3.6 ps in shift is the least.
+  The figures are from ``make measure`` (runs/repairs-signoff-1.rst) and
+  ``make measure-eco800`` and ``measure-eco850`` (runs/repairs-signoff-2.rst).
+  The 800 MHz round 2 put five delay cells at AXI4-Lite address inputs, and
+  the 850 MHz top is the 800 MHz top with four cells swapped to LVT. The
+  design's worst hold stays inside the slices (+5.0 ps in the base, +6.4 ps
+  in the revisions). Drivers of these ports must give at least the hold
+  above, and the base's +20.8 ps in shift is the least.
 * The layouts carry no spare cells. The fill and decap cells hold no
   logic, so every functional change after tapeout needs new masks for all
   layers. A change in metal only would need spare gates (a few of each

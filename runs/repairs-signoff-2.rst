@@ -62,3 +62,33 @@ of hold inside a slice, and +189.4 ps and +40.2 ps across its boundary.
 Insertion delay runs from 454.0 to 482.8 ps at the slice flops, 480.3 to
 516.7 ps at the top flops and 465.9 to 469.4 ps on ``axil_clk``, as in the
 base, whose tree the revision keeps.
+
+850 MHz measurements
+--------------------
+
+``make measure-eco850`` ran from 08:34 to 09:07 on the 850 MHz sign-off
+runs' databases and parasitics, beside the 850 MHz top's run and then the
+base top's, and printed ``measure: PASS``:
+
+.. code-block:: text
+
+    FIGURE slvt_share_ldec_slice_pct 0.06
+    FIGURE flat_func_850_SS_setup_wns_ps 30.2
+    FIGURE flat_func_850_FF_hold_wns_ps 6.4
+    FIGURE flat_shift_FF_hold_wns_ps 6.5
+    PASS placements: 64 entries, none negative
+    FIGURE latency_clk_slice_max_ps 482.8
+    FIGURE latency_clk_top_max_ps 516.7
+    FIGURE skew_clk_both_levels_ps 62.6
+    FIGURE slice_utilization_pct 52.32
+    FIGURE channel_max_um 11.880
+    FIGURE pipeline_latency_lane0_cycles 12
+    measure: PASS
+
+The worst entries of ``placements.rpt`` are +30.2 ps of setup and +6.4 ps
+of hold inside a slice, and +138.1 ps and +40.2 ps across its boundary.
+Clock figures equal the 800 MHz revision's.
+
+In both revisions the worst input-port end in flat hold at FF is
+``s_hyp_data[229]`` into ``u_hyp_route``, +24.0 ps in func and +22.2 ps in
+shift, with 67 and 163 input-port ends under 30 ps (``hold_under30.rpt``).
