@@ -12,7 +12,7 @@ was built again.
 
 ``signoff run signoff/ldec_top_eco850.toml -j 12 --record`` ran from 07:07
 to 08:52 (105 min) on the inputs of commit 312df40, beside the 800 MHz
-flat measurement and, until 07:35, three builds of the bench by the
+flat measurement and, from 07:12 to 07:59, builds of the bench by the
 simulator. It ended ``SIGNOFF PASS ldec_top_eco850: 30 passed; not
 applicable: antenna, rebuilt, faults, record``.
 
@@ -36,7 +36,7 @@ of runs/repairs-signoff-1.rst.
 --------------------
 
 ``make measure-eco800`` ran from 07:20 beside the 850 MHz top's run and the
-three bench builds, and the kernel's out-of-memory killer stopped one of
+bench builds, and the kernel's out-of-memory killer stopped one of
 its flat timing sessions (``flat_func_800_FF``) at 07:53. Run again alone
 beside the top's run from 07:57 to 08:34, on the 800 MHz sign-off runs'
 databases and parasitics, it printed ``measure: PASS``:
@@ -92,3 +92,74 @@ Clock figures equal the 800 MHz revision's.
 In both revisions the worst input-port end in flat hold at FF is
 ``s_hyp_data[229]`` into ``u_hyp_route``, +24.0 ps in func and +22.2 ps in
 shift, with 67 and 163 input-port ends under 30 ps (``hold_under30.rpt``).
+
+Bench tests for two surviving mutants
+-------------------------------------
+
+The top's sign-off runs of runs/repairs-signoff-1.rst left two survivors in
+the repaired RTL that a test can reach. Commit 1b89d83 adds a test for each
+to the bench, in two of its twelve runs, so the design files' run lists are
+unchanged:
+
+* Top 20 inverts bit 2 of ``ready_seen`` in ``ldec_hyp_route`` (the
+  register's output), so a hyperprior beat for slice 2 presented while
+  ``ENABLE`` is 0 is taken exactly when ``READY[2]`` did not grant it.
+  ``flow_control`` now clears ``CTRL.ENABLE`` after its paused job and,
+  once every ready has been low for four cycles, sends 48 cycles of junk
+  beats that ``READY`` did not grant on ``s_mv_``, ``s_hyp_`` and
+  ``s_ref_``, one a cycle for each slice in turn. ``ERROR`` and every
+  ``SLICE_STS`` must read 0 after them, and the next job, on every slice,
+  must decode exactly.
+* Top 103 inverts ``!job_start`` in the ``skip_word`` register of lane 1 of
+  slice 4, so that lane retires no symbol without a word. ``lane_end`` now
+  ends with a new case, ``lane_tail``, on every slice: each of the 16 lanes
+  takes its last needed word, word 15 of a beat not marked last, while
+  decoding one of symbols 982 to 989, and the bench never sends the chunk
+  marked last that follows, so the last symbols of every lane retire with
+  no word queued. Every slice must end with ``BITS``.
+
+The model writes ``lane_tail`` (``python3 model/ldec_model.py cases``) and
+rewrites the eleven earlier cases byte for byte. It also decodes
+``lane_tail`` without its extra chunks and requires the same latents and
+flags; given another slice's lane 1 substream in place of each slice's own,
+that comparison failed on all eight slices.
+
+Runs of the bench built by Verilator as ``make bench`` builds it, from a
+zero start, in a scratch worktree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Runs
+     - Result
+   * - as committed
+     - all twelve
+     - pass
+   * - bit 2 of ``ready_seen`` inverted where ``ldec_hyp_route`` reads it
+     - ``flow_control``, zero start and seeds 1 to 6
+     - fail: with the default seed and seeds 1, 2, 4, 5 and 6 the job with
+       six ``ENABLE`` clears already decodes slice 2 wrongly; with seed 3 it
+       passes, and the job after the junk beats decodes slice 2 wrongly from
+       its first latent beat
+   * - ``!job_start`` inverted in ``skip_word`` of lane 1 of every slice
+     - all twelve
+     - the eleven other runs and the parts of ``lane_end`` before
+       ``lane_tail`` pass; ``lane_tail`` hangs with every slice at 61 of 64
+       latent beats (watchdog after 20,000 cycles)
+
+A first form of ``lane_tail``, whose substreams ended on word 15 of the beat
+marked last, passed with the second copy. After a beat marked last the lane
+reads zeros, so its last symbols never lacked a word; the chunk that is held
+back is what leaves the lane without one.
+
+Build time of the bench
+-----------------------
+
+Each Verilator build of the bench took 23 minutes here beside the sign-off
+runs. The bench's main ``initial`` block becomes one C++ function of 248,197
+lines (``Vldec_tb_ldec_tb__0.cpp``, 15.8 MB), because Verilator inlines
+every task that waits on time into its caller. Marking the tasks
+``/*verilator no_inline_task*/`` in a scratch copy was refused by Verilator
+5.046 (``IMPURE``: a task that is not inlined may not use the module's
+variables), so the build time stays until the bench's tasks are reorganized.
