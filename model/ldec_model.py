@@ -832,6 +832,27 @@ class TruncatedCase(Case):
         del lines[-1]
 
 
+class TruncatedAllCase(Case):
+    """Every lane of the eight slices: the final chunk is one payload beat shorter but still marked last, so
+    each lane reads zeros after it."""
+
+    def __init__(self):
+        super().__init__("truncated_all", 1, range(SLICES), 708)
+
+    def chunk_last_min(self, slice_number, lane):
+        return 2
+
+    def damage(self):
+        for number in self.slices:
+            for lane in range(LANES):
+                lines = self.stimulus[number].lanes[lane]
+                _, headers = payload_positions(lines)
+                header = lines[headers[-1]]
+                length = (header >> 8) & 7
+                lines[headers[-1]] = header & ~(7 << 8) | (length - 1) << 8
+                del lines[-1]
+
+
 class EarlyCase(Case):
     def __init__(self):
         super().__init__("early", 2, range(SLICES), 909)
@@ -993,7 +1014,7 @@ class LaneTailCase(Case):
 
 
 CASES = (RandomCase, WorkloadCase, MotionCase, StarveCase, R10Case, CorruptCase, TruncatedCase, EarlyCase,
-         EarlyNextCase, LaneEndCase, LaneNextCase, LaneTailCase)
+         EarlyNextCase, LaneEndCase, LaneNextCase, LaneTailCase, TruncatedAllCase)
 
 
 # Case files
@@ -1148,7 +1169,7 @@ def command_cases(arguments):
         for number in case.slices:
             latents, flags, _ = results[number]
             intended = case.expected_beats(number)
-            if case.name in ("corrupt", "truncated"):
+            if case.name in ("corrupt", "truncated", "truncated_all"):
                 wrong = sum(1 for got, want in zip(latents, intended) if got != want)
                 print("%s: slice %d decodes %d of %d beats differently from the clean stream" %
                       (case.name, number, wrong, len(intended)))

@@ -2071,11 +2071,11 @@ module ldec_tb;
     finish_job(ERROR_BITS_LANE | ERROR_BITS_FRAME);
 
     // model cases with flagged endings, each after a core reset
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 3; i++) begin
       core_reset_pulse(4);
       wait_core_ready();
       check_counters_cleared("after the core reset");
-      load_case(i == 0 ? "corrupt" : "truncated");
+      load_case(i == 0 ? "corrupt" : i == 1 ? "truncated" : "truncated_all");
       load_tables();
       enable_core();
       start_job();
