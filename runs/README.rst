@@ -318,7 +318,7 @@ cells, taps and macros over the core.
      - 7,841 / 7,857 / 7,857 slice, 5,843 / 5,851 / 5,851 top
      - 52.07% / 52.12% / 52.12% slice
    * - `repairs-signoff-1 <repairs-signoff-1.rst>`_
-     - RTL repairs of early job inputs, granted beats at an ENABLE clear and a lane's substream end; new base and both revisions' rounds; sign-off of the three slices, the base top and the 800 MHz top, SIGNOFF PASS; the 850 MHz top not signed off (its run stopped for time)
+     - RTL repairs of early job inputs, granted beats at an ENABLE clear and a lane's substream end; new base and both revisions' rounds; sign-off of the three slices, the base top and the 800 MHz top, SIGNOFF PASS; the 850 MHz top's run stopped for time (signed off in repairs-signoff-2)
      - +112.7 / +64.0 / +30.1 slice, +127.7 / +79.0 top
      - 0
      - +5.0 / +6.5 / +6.5 slice, +11.6 / +11.6 top (FF)
@@ -326,3 +326,12 @@ cells, taps and macros over the core.
      - 0
      - 7,890 / 7,922 / 7,922 slice, 5,863 / 5,863 top
      - 52.23% base slice (``make measure``)
+   * - `repairs-signoff-2 <repairs-signoff-2.rst>`_
+     - the 850 MHz top SIGNOFF PASS; ``measure-eco800`` and ``measure-eco850`` PASS; bench tests for mutants top 20, top 103 and slice 19; the base's two levels signed off again with the first two, SIGNOFF PASS
+     - +41.7 top eco850; flat +64.0 / +30.2 (eco800 / eco850)
+     - 0
+     - +11.6 top eco850; flat +6.4 func, +6.5 shift (both revisions)
+     - not read
+     - 0
+     - 5,863 top eco850
+     - 52.32% eco800 and eco850 slice (``make measure-eco800``, ``measure-eco850``)

@@ -163,3 +163,107 @@ every task that waits on time into its caller. Marking the tasks
 ``/*verilator no_inline_task*/`` in a scratch copy was refused by Verilator
 5.046 (``IMPURE``: a task that is not inlined may not use the module's
 variables), so the build time stays until the bench's tasks are reorganized.
+
+The base signed off again with these tests
+------------------------------------------
+
+Both base levels were signed off again with ``--record`` on the bench of
+commit 1b89d83 (the RTL, netlists and layouts of runs/repairs-signoff-1.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Verdict
+     - Wall time (UTC)
+   * - ``ldec_slice``, first
+     - 4, niced
+     - stopped by the out-of-memory killer at 08:57, when ``ldec_top`` and
+       ``make measure-eco850`` started beside it (no check had failed)
+     - 08:22 to 08:57
+   * - ``ldec_slice``, second
+     - 7
+     - SIGNOFF PASS, 28 passed
+     - 08:59 to 10:29 (91 min)
+   * - ``ldec_top``, first
+     - 8
+     - SIGNOFF FAIL, 26 passed; ``power``, ``ir`` and ``levels`` failed
+     - 08:52 to 10:58 (126 min)
+   * - ``ldec_top``, second
+     - 13
+     - SIGNOFF PASS, 29 passed
+     - 11:01 to 12:21 (80 min)
+
+A run from a worktree outside the checkout, started at 08:13, was stopped
+after 30 seconds: with no specification lock beside that folder its lock
+check compared nothing. The first ``ldec_top`` run failed only the three
+checks that read the slice's own sign-off report: its ``power`` and ``ir``
+checks came at 10:04, and the earlier slice runs had emptied the slice's
+folder, while the second full run wrote its report at 10:29
+(``there is no file build/signoff/ldec_slice/report.json``). Its other 26
+checks passed, among them ``mutants``, which caught top 20 with
+``flow_control`` and top 103 with ``lane_end``. The second run started
+with the slice's report in place.
+
+.. list-table:: Figures of the runs (setup at SS, hold at FF; TNS is 0 in every run and mode)
+   :header-rows: 1
+
+   * - Configuration
+     - Setup, func / shift
+     - Hold, func / shift
+     - Drop, VDD / VSS
+     - Power
+     - Mutants caught, all / control
+     - Lines / branches covered
+   * - ``ldec_slice``
+     - +112.7 / +4,340.9 ps
+     - +5.0 / +5.0 ps
+     - 0.44% / 0.44%
+     - 50.3 mW
+     - 27 of 30 / 19 of 20
+     - 100.0% / 100.0%
+   * - ``ldec_top``
+     - +127.7 / +3,838.5 ps
+     - +11.6 / +11.6 ps
+     - 1.13% / 0.85%
+     - 414.2 mW
+     - 29 of 30 / 18 of 20
+     - 100.0% / 99.8%
+
+Every figure equals the level's run of runs/repairs-signoff-1.rst, but for
+the top's mutants, where top 20 and 103 are now caught (28 of 30 and 17 of
+20 before). The slice's survivors are 9, 18, 19 and 102, and the top's 15,
+90 and 97. ``runs/signoff.csv`` did not change.
+
+A test for slice 19
+-------------------
+
+Slice 19 holds ``ended`` at 0 where ``past_end`` reads it, in lane 1, so a
+lane that has spent its beat marked last waits for a queued beat in place
+of reading zeros. Only ``truncated``, on lane 0 of slice 0, read past a
+substream's end. Commit 6d74bdf ends ``errors`` with a third flagged case,
+``truncated_all``: both lanes of every slice have their final chunk one
+payload beat shorter but still marked last, so every slice ends with
+``BITS`` and ``STATE``, with 5 to 8 of its 64 latent beats different from
+the clean stream. The model rewrites the twelve earlier cases byte for
+byte.
+
+* Verilator, zero start: all twelve runs pass. On a copy of the RTL with
+  slice 19's change on lane 1 of every slice, the other eleven runs and the
+  parts of ``errors`` before ``truncated_all`` pass, and ``truncated_all``
+  hangs with slice 0 at 60 of 64 latent beats (watchdog).
+* ``signoff run signoff/ldec_slice.toml --only design,mutants -j 2`` from
+  11:02 to 11:31, in a worktree of the commit before its rebase onto the
+  record's commits (9d11a97, with the same RTL, bench, model and cases):
+  28 of 30 caught (2 more proved equivalent) and 19 of 20; slice 19 caught
+  by ``errors``; survivors 9, 18 and 102.
+* ``signoff run signoff/ldec_slice.toml --only design,bench,coverage -j 2``
+  in the same worktree, 11:32 to 12:22: ``bench`` 15 of 15 and ``coverage``
+  3 of 3 passed, lines and branches 100% and 100%.
+* ``signoff run signoff/ldec_top.toml --only design,bench,coverage,mutants
+  -j 2`` in the same worktree from 11:32: ``bench`` 15 of 15 and
+  ``coverage`` 3 of 3 passed by 12:22; its mutant check had not ended when
+  this record was written.
+
+No configuration has been signed off whole with this bench.
