@@ -263,7 +263,7 @@ byte.
   3 of 3 passed, lines and branches 100% and 100%.
 * ``signoff run signoff/ldec_top.toml --only design,bench,coverage,mutants
   -j 2`` in the same worktree from 11:32: ``bench`` 15 of 15 and
-  ``coverage`` 3 of 3 passed by 12:22; its mutant check had not ended when
-  this record was written.
+  ``coverage`` 3 of 3 passed by 12:22; its mutant check had not ended at
+  12:53, when the run was stopped for the landing.
 
 No configuration has been signed off whole with this bench.
